@@ -41,13 +41,15 @@ set_output_delay {*}$core_outside -max 450 $stream_outputs
 set_output_delay {*}$core_outside -min 0 $stream_outputs
 
 # SCAN PORTS
-# The chains carry nothing in this mode, but a chain's last flop still reaches its scan_out pin.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_outside -max 400 $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 400 $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
+# The chains carry nothing in this mode, but scan_in still reaches an SI pin and a chain's last flop still drives
+# its scan_out pin. Each port keeps the shift mode's 40% of its chain's clock period outside, here at 1 ns for
+# chains 0 to 6 on clk and 10 ns for chain 7 on pclk.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 400 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 400 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 # APB
 set apb_outside [at_mean_arrival pclk]
@@ -57,6 +59,12 @@ set_input_delay {*}$apb_outside -max 5500 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 5500 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Scan chain 7 on pclk
+set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
 # RESETS
 # rst_n and preset_n are asynchronous and enter each domain through a reset synchronizer. Their delay to the

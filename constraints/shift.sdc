@@ -71,5 +71,22 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n preset_n}]
 set_false_path -hold -from [get_ports {rst_n preset_n}]
 
 # CROSSINGS
-# Every chain stays within one clock, and scan_en deselects the functional inputs of the synchronizers, so no
-# path crosses between clk and pclk in this mode and none needs an exception.
+# Every chain stays within one clock, so no shift hop crosses between clk and pclk. The functional D pins of the
+# cdc wrappers' receivers are still timing endpoints behind their scan muxes, and they keep the functional mode's
+# bounds: at most one clk period, and no hold check, since the two clocks are asynchronous here too.
+set core_receivers {}
+foreach register [all_registers -clock clk -cells] {
+  if {[string match {*u_cdc_*} [get_full_name $register]]} { lappend core_receivers $register }
+}
+set apb_receivers {}
+foreach register [all_registers -clock pclk -cells] {
+  if {[string match {*u_cdc_*} [get_full_name $register]]} { lappend apb_receivers $register }
+}
+
+# Crossings into clk are bounded to one clk period and have no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to $core_receivers
+set_false_path -hold -from [get_clocks pclk] -to $core_receivers
+
+# Crossings into pclk carry the same bound and no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $apb_receivers
+set_false_path -hold -from [get_clocks clk] -to $apb_receivers

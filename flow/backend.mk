@@ -91,6 +91,11 @@ handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pavia_efe_$(corner).lib 
 	$(HANDOFF)/pavia_efe.lef $(HANDOFF)/pavia_efe.gds $(HANDOFF)/pavia_efe.v $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
 
 # SIGN-OFF
-# Every stage from synthesis to GDS, then the whole sign-off run. It takes hours and runs outside CI.
+# Every stage from synthesis to GDS, the project's own checks on the routed database, and the whole sign-off
+# run. Both parts run whatever the other gives, and either one failing fails the target. It takes hours and
+# runs outside CI. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: $(BUILD)/6_final.gds $(BUILD)/synth.v $(BUILD)/reports/clock_6_final.txt
-	signoff run signoff/pavia_efe.toml --out build/signoff_full
+	status=0; $(MAKE) -k checks || status=1; \
+	signoff run signoff/pavia_efe.toml --out build/signoff_full $(SIGNOFF_ARGS) || status=1; exit $$status

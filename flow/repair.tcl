@@ -60,6 +60,24 @@ dict for {row tile_list} $rows {
 }
 puts "scan_en tree: $buffers buffers over [dict size $tiles] tiles in [dict size $rows] rows"
 
+# PORT BUFFERS
+# Each functional port meets a buffer beside its pin. The scan ports are left to the stitching stage, which
+# gives them buffers of its own, and the clock ports already meet the trees' root buffers.
+set scan_port_nets {}
+foreach term [[block] getBTerms] {
+  if {[string match scan_* [$term getName]] && [$term getNet] ne "NULL"} { lappend scan_port_nets [[$term getNet] getName] }
+}
+estimate_parasitics -placement
+set_dont_touch [get_nets $scan_port_nets]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+unset_dont_touch [get_nets $scan_port_nets]
+
+# scan_mode is held by case analysis in every mode, which buffer_ports skips.
+set scan_mode_pin [lindex [[[block] findBTerm scan_mode] getBPins] 0]
+set scan_mode_box [$scan_mode_pin getBBox]
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net scan_mode -buffer_name scan_mode_buffer -net_name scan_mode_buffered \
+  -location [list [microns [expr {[$scan_mode_box xMax] + [dbu 1.0]}]] [microns [$scan_mode_box yMin]]]
+
 # ELECTRICAL REPAIR
 # The functional SDC holds scan_en by case analysis, which hides its tree from repair. It is released here.
 estimate_parasitics -placement

@@ -25,7 +25,9 @@ if {$::env(STEP) eq "global"} {
     -verbose
 
   # REPAIR ON ROUTED PARASITICS
-  # scan_en is released from case analysis for the hold pass, as in the clock tree stage.
+  # scan_en is released from case analysis for the hold pass, as in the clock tree stage. The first routed run
+  # lost 38 ps of setup and 31 ps of hold between these estimates and the extracted wires, so the margins here
+  # cover most of that and the ECO stage repairs the rest.
   estimate_parasitics -global_routing
   report_stage_timing
   repair_design -slew_margin 10 -cap_margin 10
@@ -34,9 +36,9 @@ if {$::env(STEP) eq "global"} {
   global_route -end_incremental
 
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 5 -max_passes 10 -repair_tns 100
+  repair_timing -setup -setup_margin 30 -max_passes 10 -repair_tns 100
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 25 -max_buffer_percent 10
   set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
   detailed_placement

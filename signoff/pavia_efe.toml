@@ -50,3 +50,56 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan; functional mode holds scan_en and scan_mode at 0"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The specification gives scan ports 40% of the shift period outside. In functional mode the same share of the
+# chain's clock period is kept, so that scan_in and scan_out stay constrained while they carry nothing.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at aligned addresses, so the interface ignores the two byte address bits"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "preset_n"]
+to = ["u_rst_core.release_q", "u_rst_core_in_apb.release_q", "u_rst_apb.release_q", "u_rst_apb_in_core.release_q"]
+reason = "both resets are asynchronous pins, each released into both domains through its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_snapshot.request_q", "u_cdc_snapshot.acknowledge_q", "u_cdc_clear.request_q", "u_cdc_clear.acknowledge_q",
+        "u_cdc_reset.request_q", "u_cdc_reset.acknowledge_q"]
+reason = "request and acknowledge levels of the SNAPSHOT, CLEAR and reset handshakes, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.run"]
+reason = "CTRL.RUN is a level that software holds for the length of a run"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_seq.status_busy", "u_seq.status_done", "u_seq.status_load_open"]
+reason = "independent status levels, each read on its own; the interface allows the synchronized flags to lag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_failure.snap_frames", "u_failure.snap_failures", "u_failure.snap_bit_errors", "u_failure.snap_acc",
+        "u_failure.snap_load_words"]
+to = ["u_regs.u_cdc_read.data_out"]
+reason = "snapshot words hold still from the acknowledge until the next SNAPSHOT, and their read select requires the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.iter_limit", "u_regs.frame_limit", "u_regs.set_first", "u_regs.set_last", "u_regs.frames_per_set",
+        "u_regs.seed", "u_regs.channel_offset", "u_regs.channel_scale", "u_regs.bias_mean", "u_regs.weight_slope",
+        "u_regs.weight_bias", "u_regs.record_all"]
+to = ["u_cdc_config.data_out"]
+reason = "configuration registers are refused writes while RUN or BUSY is set, and the core copies them on the synchronized RUN request"
