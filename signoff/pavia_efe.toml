@@ -77,12 +77,14 @@ reason = "both resets are asynchronous pins, each released into both domains thr
 scheme = "synchroniser"
 from = ["u_cdc_snapshot.request_q", "u_cdc_snapshot.acknowledge_q", "u_cdc_clear.request_q", "u_cdc_clear.acknowledge_q",
         "u_cdc_reset.request_q", "u_cdc_reset.acknowledge_q"]
-reason = "request and acknowledge levels of the SNAPSHOT, CLEAR and reset handshakes, each held until the other side answers"
+gated_by = ["u_cdc_reset.request_q", "u_cdc_reset.u_request_sync.sync_out", "u_cdc_reset.u_acknowledge_sync.sync_out"]
+reason = "request and acknowledge levels of the SNAPSHOT, CLEAR and reset handshakes, each held until the other side answers; the reset handshake clears the stages while it holds the crossing ends"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.run"]
-reason = "CTRL.RUN is a level that software holds for the length of a run"
+gated_by = ["u_cdc_reset.request_q", "u_cdc_reset.u_request_sync.sync_out", "u_cdc_reset.u_acknowledge_sync.sync_out"]
+reason = "CTRL.RUN is a level that software holds for the length of a run; the reset handshake clears the stages"
 
 [[crossing]]
 scheme = "synchroniser"
