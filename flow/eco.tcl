@@ -38,26 +38,61 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
-set changed {}
+set changed [dict create]
 foreach inst [[block] getInsts] {
   if {![dict exists $before $inst]} {
-    lappend changed $inst
+    dict set changed $inst 1
   } elseif {[lindex [dict get $before $inst] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+    dict set changed $inst 1
   } elseif {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
+
+# A new cell that abuts an untouched one can leave that cell's routed pin without an access point (DRT-1231),
+# so new and resized cells keep a site free on each side.
+foreach inst [dict keys $changed] { dpl::set_padding_inst $inst 1 1 }
 detailed_placement
+foreach inst [dict keys $changed] { dpl::set_padding_inst $inst 0 0 }
 dict for {inst state} $before {
   if {[$inst getPlacementStatus] eq "LOCKED" && [lindex $state 2] eq "PLACED"} { $inst setPlacementStatus PLACED }
-  if {[lindex $state 1] ne [$inst getLocation] && $inst ni $changed} { lappend changed $inst }
+  if {[lindex $state 1] ne [$inst getLocation]} { dict set changed $inst 1 }
+}
+
+# NETS TO ROUTE AGAIN
+# Every net on a changed cell, and every net on a cell within two sites of one in the same row, since a
+# resized cell can still abut its neighbours.
+set reach [dbu 0.108]
+set rows [dict create]
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set touched $changed
+dict for {row cells} $rows {
+  set cells [lsort -integer -index 0 $cells]
+  set count [llength $cells]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $cells $index] x_min x_max inst
+    if {![dict exists $changed $inst]} continue
+    for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+      lassign [lindex $cells $other] other_min other_max neighbour
+      if {$other_max < $x_min - $reach} break
+      dict set touched $neighbour 1
+    }
+    for {set other [expr {$index + 1}]} {$other < $count} {incr other} {
+      lassign [lindex $cells $other] other_min other_max neighbour
+      if {$other_min > $x_max + $reach} break
+      dict set touched $neighbour 1
+    }
+  }
 }
 set rerouted [dict create]
-foreach inst $changed {
+foreach inst [dict keys $touched] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     dict set rerouted $net 1
   }
 }
@@ -65,9 +100,21 @@ foreach net [dict keys $rerouted] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "ECO cells changed: [llength $changed], nets rerouted: [dict size $rerouted]"
+puts "ECO cells changed: [dict size $changed], cells touched: [dict size $touched], nets rerouted: [dict size $rerouted]"
 global_route -end_incremental -congestion_report_file $reports/congestion_5_3_eco.rpt
-detailed_route -output_drc $reports/drc_5_3_eco.rpt -verbose 1
+
+# DETAILED ROUTE
+# Should a pin still lose its access point, every signal wire is removed and the whole block is routed again
+# on the same guides, which takes about as long as the first detailed route.
+if {[catch {detailed_route -output_drc $reports/drc_5_3_eco.rpt -verbose 1} message]} {
+  puts "ECO detailed route stopped ($message), routing every signal net again"
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route -output_drc $reports/drc_5_3_eco.rpt -droute_end_iter 64 -verbose 1
+}
 if {![design_is_routed]} {
   error "design has unrouted nets after the ECO"
 }
