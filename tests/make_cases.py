@@ -115,6 +115,13 @@ CASE_LIST = {
     "noisy_long": case("table_a", 10, set_first=100, set_last=100, frame_limit=10, seed=0x27182824,
                        channel_offset=0x100, channel_scale=64, bias_mean=0x200, weight_slope=300,
                        weight_bias=-20000),
+    # The seed puts the sample of bit 65 (set 74, generator 2) into octave 33, where the tail word's leading one is
+    # uniform bit 13, at p = 2^-35. Only such samples show the octave count of 33 and the low uniform bits from
+    # stream B, and a random seed would need some 2^34 samples to draw one. model/find_tail_seeds.py found the
+    # seed and shows that either fault changes the weight.
+    "noisy_tail": case("table_a", 2, set_first=74, set_last=74, iter_limit=0, frame_limit=2, record_all=True,
+                       seed=0xB025E338, channel_offset=0x40, channel_scale=64, bias_mean=0x200, weight_slope=300,
+                       weight_bias=-20000),
 
     # runs that are stopped and restarted
     "restart_a": case("table_a", 24, set_first=32, set_last=39, iter_limit=2, record_all=True,
