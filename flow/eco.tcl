@@ -21,7 +21,7 @@ puts [format "Routed slack: setup %.1f ps, hold %.1f ps, hold with scan_en free 
 if {$setup_slack >= 0 && $hold_slack >= 0 && $shift_hold_slack >= 0} {
   puts "No timing violation left, the routed database is kept as it is"
   save_stage
-  return
+  exit
 }
 
 # ECO ROUND

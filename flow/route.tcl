@@ -54,6 +54,7 @@ if {$::env(STEP) eq "global"} {
   estimate_parasitics -global_routing
   report_stage_timing
   report_design_area
+  save_stage
 } else {
   # DETAILED ROUTE
   detailed_route \
@@ -78,7 +79,4 @@ if {$::env(STEP) eq "global"} {
   save_stage
   load_extracted_parasitics [file rootname $::env(OUTPUT)].spef
   report_stage_timing
-  return
 }
-
-save_stage
