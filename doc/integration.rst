@@ -54,9 +54,19 @@ given in the Liberty view.
 Power
 -----
 
-The block has one supply pair, VDD and VSS, on straps above M7. Static drop inside the block is held to 2.5% of each
-rail when fed from the chip grid's connection points, and the chip's share of the drop comes on top of it. The
-estimate counts at least 3 mW for each two-port register file and 2 mW for the single-port RAM.
+The block has one supply pair, VDD and VSS, on M9 straps 2 um wide at a pitch of 7.2 um. The chip grid must join
+them at least at these connection points (block coordinates, in um), which the drop figure assumes:
+
+=====  ==========================================  ===================
+rail   x                                           y
+=====  ==========================================  ===================
+VDD    10.76, 53.96, 97.16, 140.36, 183.56          14.4, 57.6, 100.8
+VSS    29.16, 72.36, 115.56, 158.76, 201.96         14.4, 57.6, 100.8
+=====  ==========================================  ===================
+
+Static drop inside the block is held to 2.5% of each rail when fed from these points, and the chip's share of the
+drop comes on top of it. The estimate counts at least 3 mW for each two-port register file and 2 mW for the
+single-port RAM. Their Liberty views give 5.5 and 2.8 mW at the workload's activity (run signoff-2), so no power is added.
 
 Software
 --------

@@ -8,8 +8,8 @@ odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
 # POWER
-# The chip grid joins the block's M9 straps at points 43.2 um apart along every second strap of each rail,
-# not over the whole length of every strap.
+# The chip grid joins the block's M9 straps at the connection points of the integration notes, 43.2 um apart
+# in each direction for each rail, not over the whole length of every strap.
 [power]
 sources.VDD = [
   ["M9", 10.76, 14.4], ["M9", 10.76, 57.6], ["M9", 10.76, 100.8],
