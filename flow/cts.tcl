@@ -20,13 +20,14 @@ puts "Macro clock pins held out of the tree: [llength $macro_clocks]"
 # CLOCK TREES
 # LVT buffers throughout. Wires are estimated on M5 (common settings), which keeps the insertion delay near
 # 300 ps instead of the platform's average-layer figure. Leaf clusters of 20 flops over 40 um gave up to 80 ps
-# of clock slew at TT, against sign-off's 60.
+# of clock slew at TT, against sign-off's 60, and clusters of 12 over 25 um still gave 74 ps on 85 pins, at the
+# far ends of leaf nets that spanned 32 by 18 um.
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size 12 \
-  -sink_clustering_max_diameter 25 \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 18 \
   -apply_ndr none \
   -repair_clock_nets
 

@@ -28,9 +28,10 @@ if {$::env(STEP) eq "global"} {
   # The first routed run lost 38 ps of setup and 31 ps of hold between these estimates and the extracted wires.
   # The setup margin covers that. A hold margin of 25 ps asked for over 10,000 buffers on functional paths, about
   # 2 points of utilization, so hold keeps 10 ps here and the ECO stage repairs it on extracted wires.
+  # Routed slews of scan hops came out up to 38% above these estimates, so slew keeps a 25% margin here.
   estimate_parasitics -global_routing
   report_stage_timing
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 25 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
