@@ -14,3 +14,6 @@ route-2,de7527d,global route,6.1,0.0,9.8,0,-,13423
 route-3,de7527d,detailed route,-26.8,-26.8,-26.1,0,6,13419
 eco-1,de7527d,ECO detailed route (stopped),-,-,-,-,2349168,-
 signoff-1,de7527d,sign-off (routed database without ECO),-26.8,-26.8,-231.8,0,18,13334
+route-4,5e4897a,detailed route (commit 8fc8659),12.1,0.0,-5.3,0,0,-
+eco-2,5e4897a,ECO detailed route (stopped in its third iteration),-,-,-,-,5618,-
+ir-1,5e4897a,static drop of the first grid on the routed database; the new grid on the same database,-,-,-,0,-,-
