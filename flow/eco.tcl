@@ -16,9 +16,12 @@ set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 unset_case_analysis [get_ports scan_en]
 set shift_hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 set_case_analysis 0 [get_ports scan_en]
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
 puts [format "Routed slack: setup %.1f ps, hold %.1f ps, hold with scan_en free %.1f ps" \
   $setup_slack $hold_slack $shift_hold_slack]
-if {$setup_slack >= 0 && $hold_slack >= 0 && $shift_hold_slack >= 0} {
+puts "Routed pins over the slew limit: $slew_violations, over the capacitance limit: $cap_violations"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $shift_hold_slack >= 0 && !$slew_violations && !$cap_violations} {
   puts "No timing violation left, the routed database is kept as it is"
   save_stage
   exit
@@ -26,7 +29,8 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $shift_hold_slack >= 0} {
 
 # ECO ROUND
 # Cells that exist now are locked, so only new and resized cells move in legalization. Every net on a cell that
-# was added, resized or moved loses its wires and is routed again.
+# was added, resized or moved loses its wires and is routed again. The router then routes every net afresh from
+# the guides, since it does not keep the wires that are left, so the round takes as long as the first route.
 set before [dict create]
 foreach inst [[block] getInsts] {
   dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
