@@ -29,8 +29,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $shift_hold_slack >= 0 && !$slew_vi
 
 # ECO ROUND
 # Cells that exist now are locked, so only new and resized cells move in legalization. Every net on a cell that
-# was added, resized or moved loses its wires and is routed again. The router then routes every net afresh from
-# the guides, since it does not keep the wires that are left, so the round takes as long as the first route.
+# was added, resized or moved loses its wires and is routed again.
 set before [dict create]
 foreach inst [[block] getInsts] {
   dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
@@ -109,7 +108,8 @@ global_route -end_incremental -congestion_report_file $reports/congestion_5_3_ec
 
 # DETAILED ROUTE
 # Should a pin still lose its access point, every signal wire is removed and the whole block is routed again
-# on the same guides, which takes about as long as the first detailed route.
+# on the same guides, which takes about as long as the first detailed route. The first ECO round met that in its
+# third iteration, on the D pin of a generator register, with 788 markers left.
 if {[catch {detailed_route -output_drc $reports/drc_5_3_eco.rpt -verbose 1} message]} {
   puts "ECO detailed route stopped ($message), routing every signal net again"
   foreach net [[block] getNets] {
