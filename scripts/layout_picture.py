@@ -1,4 +1,4 @@
-"""Small picture of a routed GDS: cell outlines, M1 to M7 and the SRAM outlines, with the supply straps left out."""
+"""Small picture of a routed GDS: cell outlines, M3 to M7 and the SRAM outlines, without the M8 and M9 straps."""
 import sys
 
 import klayout.db as db
