@@ -17,3 +17,6 @@ signoff-1,de7527d,sign-off (routed database without ECO),-26.8,-26.8,-231.8,0,18
 route-4,5e4897a,detailed route (commit 8fc8659),12.1,0.0,-5.3,0,0,-
 eco-2,5e4897a,ECO detailed route (stopped in its third iteration),-,-,-,-,5618,-
 ir-1,5e4897a,static drop of the first grid on the routed database; the new grid on the same database,-,-,-,0,-,-
+route-5,5e4897a,detailed route with the grid of ir-1 (commit ae8393e),27.4,0.0,-1.4,0,0,13662
+eco-3,5e4897a,ECO round on route-5,27.6,0.0,9.8,0,0,13691
+signoff-2,5e4897a,sign-off from a clean checkout (final database after eco-3),27.6,0.0,9.8,0,0,13691

@@ -7,56 +7,61 @@ offset min-sum decoder decodes each frame, and each failing frame adds its likel
 accumulator and is reported as a 64-bit record and a 2,048-bit error pattern. The block is hardened flat on
 ASAP7 as `pavia_efe`, with a 1.0 GHz core clock at SS, 0.63 V, 100 C, ten SRAM macros and an APB register port.
 
-![placed design](runs/place-6.png)
+![routed design](runs/signoff-2.png)
 
-The picture is the detailed placement of run place-6, before the clock tree: lane registers in their 32 bands (alternating colours), the
-posterior and value register-file pairs and the sign file along the north edge, the set table in the south-east.
+The picture is the final layout of run signoff-2 (M3 to M7 and cell outlines, without the M8 and M9 straps): the
+ten macros along the north edge, the lane stripe under them, the set table in the south-east.
 
-**Status: not signed off.** The design is routed at full size and went through one full sign-off run
-(signoff-1), which ended SIGNOFF FAIL with every miss listed in `signoff/pending`. That layout was built from RTL
-`de7527d`; commit `5e4897a` later changed the generators' seeding, so the layout must be rebuilt before gate
-simulation, power and IR drop can pass. Bench figures are from commit `59de866`, placement figures from run
-place-6 and routed figures from run signoff-1.
+**Status: not signed off.** The layout is built from the frozen RTL by `make signoff` in a fresh clone with an
+empty build folder, and its full sign-off run (signoff-2) ends SIGNOFF OPEN: 27 checks pass and the one miss is
+listed in `signoff/pending`. Setup and hold close in both modes and at every corner, and the static drop holds 2.5% on
+both rails. The miss is clock slew at TT. Bench figures are from commit `c804530`, routed
+figures from run signoff-2 (flow scripts of commit `ae8393e`).
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | -26.8 ps at SS on one endpoint (decoder shift amount to a lane), +162 ps TT, +244 ps FF | signoff-1 |
-| core clock hold | 10 ps uncertainty | -10.0 ps SS, -19.4 ps TT, -26.1 ps FF (515 endpoints); shift mode -231.8 ps | signoff-1 |
-| APB clock | 100 MHz, asynchronous, 300 ps uncertainty | no miss on pclk paths in func | signoff-1 |
+| core clock setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +27.6 ps SS, +193.6 ps TT, +270.1 ps FF; TNS 0 | signoff-2 |
+| core clock hold | 10 ps uncertainty | +28.4 ps SS, +17.7 ps TT, +9.8 ps FF; shift mode the same | signoff-2 |
+| APB clock | 100 MHz, asynchronous, 300 ps uncertainty | no miss on pclk paths | signoff-2 |
 | layer time | at most 74 cycles | 71 cycles (`bench_layer_cycles`) | bench, workload run |
 | frame time | max(ceil(2048/G), 296 I + 80) | 0 cycles over (`bench_frame_excess_cycles`) | bench, workload run |
-| bit-exact results | records, beats, counters, accumulator equal the model | all 10 bench runs pass on the RTL and on a synthesis of it | signoff bench, gatesim |
-| SLVT share | at most 32% of cells | 0.16% (108 of 69,524) | `make check-slvt`, routed |
-| utilization | 54% routed | 53.96% | `make check-outline`, routed |
+| bit-exact results | records, beats, counters, accumulator equal the model | all 10 bench runs pass on the RTL, the synthesized and the final netlist | signoff-2 bench, gatesim |
+| SLVT share | at most 32% of cells | 0.14% (101 of 72,001) | `make check-slvt`, signoff-2 |
+| utilization | 54% routed | 55.1% | `make check-outline`, signoff-2 |
 | outline | about 2:1, long edge south | core 221.4 x 112.3 um (1.97) | `make check-outline` |
-| pins | south streams in hub order, APB, clocks, resets and scan west | pass | `make check-pins`, routed |
-| bit slices | every scripted lane register in its band | pass, 7,866 registers | `make check-slices`, routed |
-| routing layers | signals on M1 to M7 | routed on M2 to M7; 6 router markers and 18 deck markers from the clock trunk rule | signoff-1 |
-| static IR drop | 2.5% per rail | not measured (power needs the workload on a current netlist) | |
-| placed cells | about 50,000 (ceiling 100,000) | 69,524 routed, 56,107 placed before the tree, 58,034 synthesized, G = 3 | signoff-1, place-6 |
-| clock tree | port skew within 5% or 30 ps | latency 386 ps, skew 95 ps, port skew 34 ps; clock slew 80 ps at TT against 60 | signoff-1 |
+| pins | south streams in hub order, APB, clocks, resets and scan west | pass | `make check-pins`, signoff-2 |
+| bit slices | every scripted lane register in its band | pass, 7,866 registers | `make check-slices`, signoff-2 |
+| routing layers | signals on M1 to M7 | routed on M2 to M7, no router, DRC or LVS marker | signoff-2 |
+| static IR drop | 2.5% per rail | VDD 1.46%, VSS 1.94% at 72.8 mW (TT, workload) | signoff-2 |
+| placed cells | about 50,000 (ceiling 100,000) | 72,001 routed, 58,043 synthesized, G = 3 | signoff-2 |
+| clock tree | port skew within 50 ps | port skew 41.9 ps SS; latency 373 ps, skew 104 ps | signoff-2 |
+| clock slew | 60 ps at TT | **79.2 ps on 129 of 12,320 pins (miss)** | signoff-2 |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), design review (`doc/design_review.rst`) and
-  integration notes (`doc/integration.rst`).
+- Specification (`doc/spec.rst`, with the floorplan and power grid), interface (`doc/interface.rst`), design review
+  (`doc/design_review.rst`) and integration notes (`doc/integration.rst`, with the chip grid's connection points).
 - The bit-exact Python model (`model/`), with its self-test and the generator of the two ROM tables.
-- The RTL at full size, 3 generators (`rtl/`), and the self-checking testbench (`tb/`) with its vectors from the
-  model (`tests/cases/`). Mutants and coverage pass.
-- Mode constraints and the flow from synthesis through detailed placement, with placed timing inside its target.
-- Scan stitching (seven chains on `clk`, one on `pclk`), clock trees, routing, fill, GDS and hand-off views, and
-  the project's own checks (`make checks`): SLVT share, outline and utilization, pins, slices, the four-state reset
+- The RTL at full size, 3 generators (`rtl/`), frozen at commit `5e4897a` (`runs/rtl-freeze.rst`), and the
+  self-checking testbench (`tb/`) with its vectors from the model (`tests/cases/`). Mutants and coverage pass and
+  run in CI.
+- Mode constraints and the flow from synthesis to GDS: scan stitching (seven chains on `clk`, one on `pclk`),
+  clock trees, global and detailed routing, the scripted ECO stage, fill, GDS and hand-off views.
+- The project's own checks (`make checks`): SLVT share, outline and utilization, pins, slices, the four-state reset
   simulation and the scan shift simulation, each seen to fail on its bad inputs (`make checks-bad`).
+- `make signoff` from a clean checkout, which reaches a verdict in both modes.
 
 Open:
 
-- The setup and hold misses after routing, which the scripted ECO stage is to repair; its first rounds were stopped.
-- The clock-tree and constraint fixes for the misses in `signoff/pending` (clock slew, trunk rule markers, shift-mode
-  hold on the crossing receivers, scan ports' func-mode delays, `[[crossing]]` entries, APB port buffers).
-- A rebuild of the layout from the current RTL, power and IR drop, `make signoff` from a clean checkout, and RTL
-  freeze.
+- Clock slew at TT, the one row of `signoff/pending`: 79.2 ps against 60 on 129 clock pins, the far flops of gated loader branches in the channels
+  between the macros, whose leaf buffers stand up to 30 um away. Three leaf cluster settings gave 80, 74 and 79 ps
+  (`runs/signoff-2.rst`). A tree stage that places such leaf buffers at their flops was not tried.
+- The macros' timing views are typical only, so paths through them are estimates at SS and FF, and their power
+  is what Liberty states.
+- The ECO stage's incremental route can lose a pin's access point (DRT-1231), and then routes the whole block
+  again, which doubles the run time. It happened once in two rounds.
 
 ## Testbench
 
@@ -76,9 +81,10 @@ runs take about 2.5 s of simulation together.
 | limits | frames that all fail at limit 16, frames held on a four-bit near-codeword, frames that never fail |
 | noisy | frames with hundreds of errors at limits 1 and 16, so every capture bit is seen as a one |
 
-`signoff run --only mutants` catches 28 of 30 mutants over all modules and 20 of 20 in control logic (commit
-`59de866`). The two survivors change only stream B of a generator and the high leading-zero counts, which act on
-tail probabilities below about 2^-20 that no short run reaches. The stall mutant of the inverse-CDF pipeline is
+`signoff run --only mutants` catches 30 of 30 mutants over all modules and 20 of 20 in control logic, and coverage
+reaches 98.8% of lines and 97.3% of branches (commit `c804530`). The noisy run's third case, `noisy_tail`, carries a
+biased sample from octave 33 of generator 2, so that stream B and the high leading-zero counts are reached, and the
+model check fails if a change of the vectors loses that sample. The stall mutant of the inverse-CDF pipeline is
 caught only because the noisy run's seed makes the sample held at a stall change its rounded value, so that test
 depends on the generator count, the FIFO depth and the seed.
 
@@ -97,11 +103,11 @@ flat, so sign-off's timing of the one level is the flat timing and no separate f
 | `make report` | placed timing, slack by unit, congestion and the layout picture |
 | `make stitch cts route final gds` | the back-end stages, one database each |
 | `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDCs in `build/handoff/` |
-| `make signoff` | every stage to GDS, then `signoff run signoff/pavia_efe.toml` (hours; outside CI) |
+| `make signoff` | every stage to GDS, the project's own checks, then `signoff run signoff/pavia_efe.toml` (about three hours at 8 threads; outside CI) |
 | `make checks` / `make checks-bad` | the project's own checks on the routed database, and their bad inputs |
 | `python3 model/selftest.py` | the model's self-test |
 | `python3 tests/make_cases.py` | rewrites the bench vectors in `tests/cases/` from the model |
 
 `build/` is expected to be a link to a cache folder. Each stage reruns when the content of its inputs changes.
-`make signoff` has not yet been run from a clean checkout: the first full run (signoff-1) was made stage by stage
-with the commands that the targets use.
+Detailed routing and the ECO stage each take about 45 to 60 minutes and 28 GB at 8 threads, so two of them
+should not run side by side on a 48 GB machine.
