@@ -108,6 +108,7 @@ flat, so sign-off's timing of the one level is the flat timing and no separate f
 | `python3 model/selftest.py` | the model's self-test |
 | `python3 tests/make_cases.py` | rewrites the bench vectors in `tests/cases/` from the model |
 
-`build/` is expected to be a link to a cache folder. Each stage reruns when the content of its inputs changes.
+`runs/signoff.csv` holds the main figures of the last full run, written by `make signoff SIGNOFF_ARGS=--record`;
+later runs of `make signoff` compare their figures with it. `build/` is expected to be a link to a cache folder. Each stage reruns when the content of its inputs changes.
 Detailed routing and the ECO stage each take about 45 to 60 minutes and 28 GB at 8 threads, so two of them
 should not run side by side on a 48 GB machine.
