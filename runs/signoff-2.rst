@@ -110,6 +110,9 @@ The project's checks on the final database all passed (``make checks``), and ``m
     PASS reset_sim: 0 unknown control outputs in 16899 samples
     PASS scan_shift: 8 chains, 12312 flops, every scan_out bit and flop state as listed
 
+``make handoff`` then wrote the GDS, LEF, netlist, both mode SDCs, and Liberty and SPEF at SS, TT and FF from the
+final database, each corner in a session of its own. The views were not read back by another tool.
+
 Routing and the ECO round
 -------------------------
 
