@@ -159,6 +159,36 @@ if {$macro_buffers != [llength $macro_clocks]} {
   error "[llength $macro_clocks] macro clock pins, $macro_buffers macro clock buffers"
 }
 
+# LEAF BUFFERS AT THEIR FLOPS
+# A leaf buffer whose branch point fell on a macro was moved to the far side of it, up to 30 um from its flops,
+# and the long leaf wire then gave up to 79 ps of clock slew at TT. Each leaf buffer more than 8 um from the
+# centre of its flops is moved there before legalization.
+set moved_leaves 0
+foreach inst [[block] getInsts] {
+  if {![regexp {^clkbuf_} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach load [$output getITerms] {
+    if {![$load isInputSignal] || ![[[$load getInst] getMaster] isSequential]} continue
+    set box [[$load getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {!$count} continue
+  set centre_x [expr {round($sum_x / $count)}]
+  set centre_y [expr {round($sum_y / $count)}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) > [dbu 8.0]} {
+    $inst setLocation $centre_x $centre_y
+    incr moved_leaves
+  }
+}
+puts "Leaf buffers moved to their flops: $moved_leaves"
+
 # TRUNK RULE
 # The nets from the clk port down to the leaf buffers carry double spacing at the default width. The kit's deck
 # forbids widths that are even multiples of the minimum (M4.W.3, M5.W.3), which a double width gave, and the

@@ -20,3 +20,4 @@ ir-1,5e4897a,static drop of the first grid on the routed database; the new grid 
 route-5,5e4897a,detailed route with the grid of ir-1 (commit ae8393e),27.4,0.0,-1.4,0,0,13662
 eco-3,5e4897a,ECO round on route-5,27.6,0.0,9.8,0,0,13691
 signoff-2,5e4897a,sign-off from a clean checkout (final database after eco-3),27.6,0.0,9.8,0,0,13691
+cts-5,5e4897a,clock tree with leaf buffers moved to their flops; judged at global route,38.4,0.0,9.7,0,-,13609

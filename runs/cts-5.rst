@@ -1,0 +1,36 @@
+Clock tree 5: leaf buffers at their flops
+=========================================
+
+Run signoff-2 missed the 60 ps clock slew limit at TT on 129 pins, the worst being
+``u_loader.g_lane[17].entry[6][5]``. Its leaf net drives 12 loader registers in the channel between two macro
+pairs, at x 86 to 93 um, from a ``BUFx12f`` at x 117 um: the tree builder's branch point fell on a macro and the
+buffer was moved to the far side of it. On the clock tree database of signoff-2, 324 of 1,489 leaf nets had a
+flop more than 30 um from their buffer. Placement estimates at SS kept every such pin under 61 ps, so the tree
+builder and the repair after it do not see the loss, which shows once the leaf wires are routed.
+
+Fix
+---
+
+After the tree is built, each leaf buffer more than 8 um from the centre of its flops is moved there, and the
+stage's legalization then places it. On the stitched database of signoff-2 this moved 332 leaf buffers.
+
+Both clock tree databases went through the global route stage at 4 threads, with the clock pins' slew read at
+SS on global route parasitics at its end:
+
+==========================  ==================  ==================
+figure (global route, SS)   signoff-2 tree      leaf buffers moved
+==========================  ==================  ==================
+worst clock pin slew        93.0 ps             54.4 ps
+clock pins over 60 ps       165 of 12,422       0
+clock pins over 80 ps       82                  0
+setup after repair          +38.0 ps            +38.4 ps
+hold after repair           +8.7 ps             +9.7 ps
+hold buffers, tree stage    9,752               9,880
+design area                 13,662 um2          13,609 um2
+==========================  ==================  ==================
+
+The worst pin of the first column is the worst pin of signoff-2 at TT, so the global route figure follows the
+routed one. Before repair at global route the moved tree had -89.8 ps of setup against -6.2 ps, since the moved
+buffers shift some leaf arrivals, and the repair closed both to the same figure.
+
+The full run from this tree to sign-off was not finished when this record was written.
