@@ -33,4 +33,17 @@ The worst pin of the first column is the worst pin of signoff-2 at TT, so the gl
 routed one. Before repair at global route the moved tree had -89.8 ps of setup against -6.2 ps, since the moved
 buffers shift some leaf arrivals, and the repair closed both to the same figure.
 
-The full run from this tree to sign-off was not finished when this record was written.
+Detailed route
+--------------
+
+The same checkout then rebuilt the layout from the clock tree stage (run route-6, 3,337 s at 8 threads, no
+router marker). ``signoff run --only clocks,slack,electrical`` on that routed database, before the ECO round::
+
+    PASS  clocks       16 of 16 items passed, 308 s
+    slew/func/TT 54.223 ps (at most 60), u_decoder.g_lane[27].u_lane.u_minima.running[2]$_DFFE_PP_/CLK; 0 of 12320 pins over
+    fail hold/func/FF: -0.00376 ns (at least 0), u_failure.acc_sum[5]$_DFFE_PP_/QN to u_failure.acc[5]$_SDFFE_PP0P_/D; 28 of 25398 endpoints miss
+    fail slew/func/SS: 4 pins over; worst _87225_/A 0.3347 ns (at most 0.32)
+
+The clock slew at TT is 54.2 ps against 79.2 ps in signoff-2, with port skew 38.2 ps at SS. The hold and slew
+misses are what the ECO round repairs; the run through the ECO round to a full sign-off was still going when
+this record was written.

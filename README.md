@@ -57,9 +57,10 @@ Open:
 
 - Clock slew at TT, the one row of `signoff/pending`: 79.2 ps against 60 on 129 clock pins, the far flops of gated loader branches in the channels
   between the macros, whose leaf buffers stand up to 30 um away. Three leaf cluster settings gave 80, 74 and 79 ps
-  (`runs/signoff-2.rst`). The clock tree stage has since moved each leaf buffer to its flops, which left no clock
-  pin over 60 ps at global route (run cts-5), but that tree has not yet been routed and signed off. The figures above
-  are signoff-2's, built by the flow of commit `ae8393e`.
+  (`runs/signoff-2.rst`). The clock tree stage has since moved each leaf buffer to its flops (run cts-5). Routed, that
+  tree gives 54.2 ps at TT with no pin over 60 (`signoff run --only clocks` before the ECO round, run route-6), but
+  it has not been through a full sign-off run, so the row stays pending. The figures above are signoff-2's, built by
+  the flow of commit `ae8393e`.
 - The macros' timing views are typical only, so paths through them are estimates at SS and FF, and their power
   is what Liberty states.
 - The ECO stage's incremental route can lose a pin's access point (DRT-1231), and then routes the whole block
