@@ -45,5 +45,4 @@ router marker). ``signoff run --only clocks,slack,electrical`` on that routed da
     fail slew/func/SS: 4 pins over; worst _87225_/A 0.3347 ns (at most 0.32)
 
 The clock slew at TT is 54.2 ps against 79.2 ps in signoff-2, with port skew 38.2 ps at SS. The hold and slew
-misses are what the ECO round repairs; the run through the ECO round to a full sign-off was still going when
-this record was written.
+misses are what the ECO round repairs; the run through the ECO round to a full sign-off is signoff-3.
