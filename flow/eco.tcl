@@ -36,6 +36,57 @@ foreach inst [[block] getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+
+# LONG ROUTED WIRES
+# repair_design buffers a net on wires it estimates at 0.17 fF/um, and a routed signal wire can hold twice that.
+# In run signoff-3 net3688 held 42.9 fF over 135 um from a BUFx5 and gave 331.7 ps at its far load against the
+# kit's 320 ps at SS, and this repair left it alone. A net that repair did not touch keeps its routed parasitics,
+# so the slews of its loads are read here, on every net whose pins span more than 30 um. Loads over 95% of the limit move to
+# a new buffer halfway between the driver and their centre; that splits the wire in two.
+set slew_limit 320.0
+set slew_target [expr {0.95 * $slew_limit}]
+set long_net [dbu 30.0]
+set split_nets 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] <= $long_net} continue
+  set driver ""
+  set slow_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew > $slew_target} { lappend slow_loads [list $iterm $pin $slew] }
+    }
+  }
+  if {![llength $slow_loads]} continue
+  if {$driver eq ""} {
+    puts "Long routed wire: [$net getName] has loads over [format %.0f $slew_target] ps and no cell driver, left to sign-off"
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set load_x 0
+  set load_y 0
+  foreach load $slow_loads {
+    lassign [[lindex $load 0] getAvgXY] found x y
+    incr load_x $x
+    incr load_y $y
+  }
+  set count [llength $slow_loads]
+  set x [expr {($driver_x + $load_x / $count) / 2}]
+  set y [expr {($driver_y + $load_y / $count) / 2}]
+  incr split_nets
+  puts [format "Long routed wire: %s, %d loads up to %.1f ps, buffer at (%.1f, %.1f) um" [$net getName] $count \
+    [tcl::mathfunc::max {*}[lmap load $slow_loads {lindex $load 2}]] [microns $x] [microns $y]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -load_pins [lmap load $slow_loads {lindex $load 1}] -location [list [microns $x] [microns $y]] \
+    -buffer_name eco_wire_buffer_$split_nets -net_name eco_wire_$split_nets
+}
+puts "Long routed wires split: $split_nets"
+
 repair_timing -setup -setup_margin 5 -max_passes 5
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
