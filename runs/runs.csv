@@ -23,3 +23,4 @@ signoff-2,5e4897a,sign-off from a clean checkout (final database after eco-3),27
 cts-5,5e4897a,clock tree with leaf buffers moved to their flops; judged at global route,38.4,0.0,9.7,0,-,13609
 route-6,5e4897a,detailed route of the cts-5 tree (clock slew 54.2 ps at TT),25.5,0.0,-3.8,0,0,-
 signoff-3,5e4897a,sign-off of the cts-5 tree (final database after its ECO round),24.6,0.0,9.3,0,0,-
+eco-7,5e4897a,ECO stage with long routed wires split; on the route-6 database,24.8,0.0,9.4,0,0,-
