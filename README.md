@@ -7,37 +7,35 @@ offset min-sum decoder decodes each frame, and each failing frame adds its likel
 accumulator and is reported as a 64-bit record and a 2,048-bit error pattern. The block is hardened flat on
 ASAP7 as `pavia_efe`, with a 1.0 GHz core clock at SS, 0.63 V, 100 C, ten SRAM macros and an APB register port.
 
-![routed design](runs/signoff-3.png)
+![routed design](runs/signoff-4.png)
 
-The picture is the final layout of run signoff-3 (M3 to M7 and cell outlines, without the M8 and M9 straps): the
+The picture is the final layout of run signoff-4 (M3 to M7 and cell outlines, without the M8 and M9 straps): the
 ten macros along the north edge, the lane stripe under them, the set table in the south-east.
 
-**Status: not signed off.** The layout is built from the frozen RTL by `make`, and its full sign-off run
-(signoff-3) ends SIGNOFF OPEN: 27 checks pass and the one miss, a data slew of 331.7 ps against 320 on one pin,
-is listed in `signoff/pending`. Setup and hold close in both modes and at every corner, clock slew and the static
-drop are within their limits. Run signoff-2 was the full `make signoff` from a fresh clone and an empty build
-folder; signoff-3 rebuilt the same checkout from the clock tree stage with the flow of commit `2d181e7`. Bench
-figures are from commit `c804530`, routed figures from run signoff-3.
+**Status: signed off.** `make signoff` in a fresh clone of commit `3daa386`, from an empty build folder, ended
+SIGNOFF PASS with 29 checks passed and nothing pending (run signoff-4). The project's checks passed on the same
+database, and each of their 15 bad inputs failed. Bench figures are from commit `c804530`, routed figures from
+run signoff-4.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +24.6 ps SS, +200.3 ps TT, +272.4 ps FF; TNS 0 | signoff-3 |
-| core clock hold | 10 ps uncertainty | +24.8 ps SS, +17.8 ps TT, +9.3 ps FF; shift mode the same | signoff-3 |
-| APB clock | 100 MHz, asynchronous, 300 ps uncertainty | no miss on pclk paths | signoff-3 |
+| core clock setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +24.8 ps SS, +200.9 ps TT, +272.6 ps FF; TNS 0 | signoff-4 |
+| core clock hold | 10 ps uncertainty | +26.6 ps SS, +17.8 ps TT, +9.4 ps FF; shift mode the same | signoff-4 |
+| APB clock | 100 MHz, asynchronous, 300 ps uncertainty | no miss on pclk paths | signoff-4 |
 | layer time | at most 74 cycles | 71 cycles (`bench_layer_cycles`) | bench, workload run |
 | frame time | max(ceil(2048/G), 296 I + 80) | 0 cycles over (`bench_frame_excess_cycles`) | bench, workload run |
-| bit-exact results | records, beats, counters, accumulator equal the model | all 10 bench runs pass on the RTL, the synthesized and the final netlist | signoff-3 bench, gatesim |
-| SLVT share | at most 32% of cells | 0.13% of 71,321 | `make check-slvt`, signoff-3 |
-| utilization | 54% routed | 54.9% | `make check-outline`, signoff-3 |
-| outline | about 2:1, long edge south | core 221.4 x 112.3 um (1.97) | `make check-outline` |
-| pins | south streams in hub order, APB, clocks, resets and scan west | pass | `make check-pins`, signoff-3 |
-| bit slices | every scripted lane register in its band | pass, 7,866 registers | `make check-slices`, signoff-3 |
-| routing layers | signals on M1 to M7 | routed on M2 to M7, no router, DRC or LVS marker | signoff-3 |
-| static IR drop | 2.5% per rail | VDD 1.50%, VSS 1.91% at 72.8 mW (TT, workload) | signoff-3 |
-| placed cells | about 50,000 (ceiling 100,000) | 71,321 routed, 58,043 synthesized, G = 3 | signoff-3 |
-| clock tree | port skew within 50 ps | port skew 38.2 ps SS; latency 371 ps, skew 104 ps | signoff-3 |
-| clock slew | 60 ps at TT | 54.2 ps | signoff-3 |
-| data slew | 320 ps | **331.7 ps on one pin (miss)** | signoff-3 |
+| bit-exact results | records, beats, counters, accumulator equal the model | all 10 bench runs pass on the RTL, the synthesized and the final netlist | signoff-4 bench, gatesim |
+| SLVT share | at most 32% of cells | 0.13% of 71,322 | `make check-slvt`, signoff-4 |
+| utilization | 54% routed | 54.9% | `make check-outline`, signoff-4 |
+| outline | about 2:1, long edge south; die at most 26,800 um2 | core 221.4 x 112.3 um (1.97), die 26,328 um2 | `make check-outline`, signoff-4 |
+| pins | south streams in hub order, APB, clocks, resets and scan west | pass | `make check-pins`, signoff-4 |
+| bit slices | every scripted lane register in its band | pass, 7,866 registers | `make check-slices`, signoff-4 |
+| routing layers | signals on M1 to M7 | routed on M2 to M7, no router, DRC or LVS marker | signoff-4 |
+| static IR drop | 2.5% per rail | VDD 1.50%, VSS 1.91% at 72.8 mW (TT, workload) | signoff-4 |
+| placed cells | about 50,000 (ceiling 100,000) | 71,322 routed, 58,043 synthesized, G = 3 | signoff-4 |
+| clock tree | port skew within 50 ps | port skew 38.2 ps SS | signoff-4 |
+| clock slew | 60 ps at TT | 54.2 ps | signoff-4 |
+| data slew | 320 ps | 289.3 ps at SS | signoff-4 |
 
 ## What is closed and what is open
 
@@ -52,19 +50,19 @@ Closed:
 - Mode constraints and the flow from synthesis to GDS: scan stitching (seven chains on `clk`, one on `pclk`),
   clock trees, global and detailed routing, the scripted ECO stage, fill, GDS and hand-off views.
 - The project's own checks (`make checks`): SLVT share, outline and utilization, pins, slices, the four-state reset
-  simulation and the scan shift simulation, each seen to fail on its bad inputs (`make checks-bad`).
-- `make signoff` from a clean checkout, which reaches a verdict in both modes (signoff-2).
-- Clock slew at TT, after the clock tree stage moved each leaf buffer to its flops (runs cts-5 and signoff-3).
+  simulation and the scan shift simulation, each seen to fail on its bad inputs (`make checks-bad`, signoff-4).
+- SIGNOFF PASS from a clean checkout (signoff-4), after the clock tree stage moved each leaf buffer to its flops
+  (run cts-5) and the ECO stage split the one long wire that repair had left over the slew limit (run eco-7).
+- Hand-off views written from the signoff-4 database (`make handoff`).
 
 Open:
 
-- Data slew: 331.7 ps against 320 at SS on `_87225_/A`, the one row of `signoff/pending`. A buffer placed at x
-  11.7 um drives a 125 um wire to two gates, and neither repair nor the ECO round split it (`runs/signoff-3.rst`).
-- `make checks-bad` and `make handoff` last ran on the signoff-2 database, not on signoff-3's.
 - The macros' timing views are typical only, so paths through them are estimates at SS and FF, and their power
   is what Liberty states.
+- The DRC deck runs on a sample of the die's 10 um windows (56 of 276 in signoff-4).
 - The ECO stage's incremental route can lose a pin's access point (DRT-1231), and then routes the whole block
-  again, which doubles the run time. It happened once in three rounds.
+  again, which doubles the run time. It happened once in five rounds.
+- No other tool has read the hand-off views back.
 
 ## Testbench
 
