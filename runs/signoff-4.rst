@@ -50,12 +50,18 @@ Project checks
     PASS reset_sim: 0 unknown control outputs in 16899 samples
     PASS scan_shift: 8 chains, 12312 flops, every scan_out bit and flop state as listed
 
-``make checks-bad`` then ran on the same database, and all 15 bad inputs failed their check.
+``make checks-bad`` then ran on the same database, and all 15 bad inputs failed their check. ``make handoff``
+wrote the GDS, LEF, netlist, SDCs, and Liberty and SPEF at SS, TT and FF from it, each corner in a session of its
+own. No other tool has read those views back.
 
 Notes
 -----
 
+``signoff run --record`` then ran on the same database to renew ``runs/signoff.csv`` with this run's figures. It
+also ended SIGNOFF PASS, with the record check not applicable since it writes the figures.
+
 The sign-off's notes on this run stand as they were in signoff-3. The macros' timing and power views are
 typical only, so paths through them are estimates at SS and FF. The DRC deck ran on 56 of the die's 276
-windows of 10 um, as the sign-off samples them. The RTL-to-netlist comparison rests on 20,000 random cycles
+windows of 10 um, as the sign-off samples them. Two more draws on the same GDS (``signoff run --only drc --seed
+2`` and ``--seed 3``) passed too, on 56 windows each, which may overlap the first draw's. The RTL-to-netlist comparison rests on 20,000 random cycles
 for 5 of its 38,733 compare points, and both equivalence checks compare with scan_en and scan_mode at 0.

@@ -59,7 +59,8 @@ Open:
 
 - The macros' timing views are typical only, so paths through them are estimates at SS and FF, and their power
   is what Liberty states.
-- The DRC deck runs on a sample of the die's 10 um windows (56 of 276 in signoff-4).
+- The DRC deck runs on a sample of the die's 10 um windows: 56 of 276 in signoff-4, and two more draws of 56
+  (seeds 2 and 3) passed on the same GDS. The rest of the die was not checked.
 - The ECO stage's incremental route can lose a pin's access point (DRT-1231), and then routes the whole block
   again, which doubles the run time. It happened once in five rounds.
 - No other tool has read the hand-off views back.
