@@ -8,15 +8,30 @@ arithmetic in the specification.
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/handoff/`` from the routed database:
+``make handoff`` writes the views into ``build/handoff/`` from the routed database. Release 1.0 takes them from
+the database of run signoff-4.
 
-* GDS (the fake SRAM macros are empty in the GDS, as in every ASAP7 flow run with them)
-* LEF abstract of the block
-* Liberty timing views at the SS, TT and FF corners, each written in a session with one corner loaded
-* the final netlist, with scan
-* SPEF at each corner
-* the mode constraints ``constraints/func.sdc`` and ``constraints/shift.sdc``
-* the specification and the Python model (``model/``)
+=========================  ===================================================================================
+file                       contents
+=========================  ===================================================================================
+``pavia_efe.gds``          the layout, cells merged from the kit's GDS; the fake SRAMs have no layout and are
+                           empty cells, as in every ASAP7 flow run with them
+``pavia_efe.lef``          abstract: outline, signal pins on their metal, M9 supply straps, and obstructions
+                           over every layer that the block uses up to M7
+``pavia_efe.v``            the final netlist, with the scan flops and chains
+``pavia_efe_SS.lib`` etc.  timing models at SS, TT and FF, each written with that corner alone loaded
+``pavia_efe_SS.spef`` etc. parasitics of the block's own wires, extracted once and read for each corner
+``func.sdc``, ``shift.sdc`` the block's mode constraints
+``views.sdc``              the functional constraints that the timing models were written from
+=========================  ===================================================================================
+
+The specification and the bit-exact Python model (``model/``) go with the views.
+
+The timing models come from ``views.sdc``, which is ``func.sdc`` without its port driving cells. Their arcs hold the
+block's own path from each pin, with the clock tree's insertion delay inside the block and this corner's
+parasitics. They hold no delay of a driving cell at the pins, so the chip's own drivers and loads are timed from
+the tables, which are indexed by input slew and output load. Paths through the SRAMs rest on typical-only views at
+every corner and are estimates at SS and FF.
 
 Placement at the top
 --------------------
@@ -26,15 +41,33 @@ The block abuts the capture hub on its south edge. The three streams leave the s
 The APB port, resets, clocks and scan sit on the west edge. The hub's own flops must be within the 450 ps port
 budget of the pins, so the hub is expected to register every stream signal next to the abutment.
 
+The block is 225.72 um wide and 116.64 um high. The 16 engines stand side by side along the hub, each with its
+south edge on the hub, so a row of them is about 3.6 mm long. No engine may be mirrored about the vertical axis,
+which would reverse the bit order of its south buses against the hub's. The supply connection points below are in block coordinates and move with the block.
+
 Clocks and resets
 -----------------
 
-* ``clk`` is the core clock at 1.0 GHz and ``pclk`` the APB clock at 100 MHz. They are asynchronous, and the block
-  synchronizes every crossing itself.
-* ``rst_n`` and ``preset_n`` are asynchronous, active low, and may be asserted alone. The block synchronizes each
-  reset into both domains. A reset pulse of any width is caught.
-* In scan test, ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns. Chains 0 to 6 are on ``clk`` and
-  chain 7 on ``pclk``.
+``clk`` is the core clock at 1.0 GHz and ``pclk`` the APB clock at 100 MHz. They are asynchronous, and the block
+synchronizes every crossing itself. The insertion delay from each clock pin to the block's registers in the final
+database (late arrivals at SS, early ones at FF, run signoff-4) is:
+
+=====================  ==========================  ==========================
+clock, registers       SS, late (mean, range)      FF, early (mean, range)
+=====================  ==========================  ==========================
+``clk``, all           399 ps, 365 to 476 ps       211 ps, 188 to 261 ps
+``clk``, stream ports  396 ps out, 375 ps in       206 ps out, 194 ps in
+``pclk``, all          141 ps, 137 to 151 ps       72 ps, 70 to 74 ps
+=====================  ==========================  ==========================
+
+Each reset enters each domain through its own synchronizer, whose last stage resets the logic:
+
+* ``rst_n`` alone clears the engine, its counters and the core ends of every crossing, holds every stream's valid
+  and ready low, and clears ``CTRL.RUN``. The other APB registers keep their values. An APB access to a core
+  register during the reset completes with ``apb_pslverr``.
+* ``preset_n`` alone returns the APB registers to their defaults, so the engine stops after the current frame.
+* Both resets are asynchronous and active low, and may be asserted alone and for any width. A domain stops at the
+  fourth clock edge after its reset pin falls and leaves reset at the fourth or fifth edge after it rises.
 
 Port budgets
 ------------
@@ -51,6 +84,27 @@ Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load. Port de
 arrival at the block's registers, so the chip's clock tree must deliver ``clk`` to the pin with the insertion delay
 given in the Liberty view.
 
+Scan test
+---------
+
+In scan test ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns. There are eight chains. Chains 0 to
+6 are on ``clk`` and chain 7 on ``pclk``, so a shift runs both clocks. Every scan flop has only an inverted output,
+so a flop can hold the complement of the bit shifted in. The chain listing written by the stitching stage
+(``build/flow/scan_chains.txt``) gives each flop's position and marks those that hold the complement.
+
+=======  ===========  =========
+chain    clock        flops
+=======  ===========  =========
+0 to 2   ``clk``      1,727
+3 to 6   ``clk``      1,726
+7        ``pclk``     235
+=======  ===========  =========
+
+A load or unload takes 1,727 shift cycles with ``scan_en`` at 1. Capture is one cycle with ``scan_en`` at 0 while
+``scan_mode`` stays 1, which holds the synchronizers' asynchronous clears inactive. The two flops with an
+asynchronous clear in each of the four reset synchronizers are the only flops outside the chains. The project's
+shift simulation shifts through every chain of the final netlist; capture cycles were not simulated.
+
 Power
 -----
 
@@ -64,8 +118,9 @@ VDD    10.76, 53.96, 97.16, 140.36, 183.56          14.4, 57.6, 100.8
 VSS    29.16, 72.36, 115.56, 158.76, 201.96         14.4, 57.6, 100.8
 =====  ==========================================  ===================
 
-Static drop inside the block is held to 2.5% of each rail when fed from these points, and the chip's share of the
-drop comes on top of it. The estimate counts at least 3 mW for each two-port register file and 2 mW for the
+Static drop inside the block is held to 2.5% of each rail when fed from these points. Run signoff-4 gives 1.50% on
+VDD and 1.91% on VSS at 72.8 mW (TT, the sustained workload's activity), and the chip's share of the drop comes on
+top of it. The estimate counts at least 3 mW for each two-port register file and 2 mW for the
 single-port RAM. Their Liberty views give 5.5 and 2.8 mW at the workload's activity (run signoff-2), so no power is added.
 
 Software

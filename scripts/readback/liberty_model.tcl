@@ -1,0 +1,54 @@
+source scripts/readback/liberty_measure.tcl
+set corner $::env(CORNER)
+set handoff $::env(HANDOFF)
+set liberty $::env(LIBERTY)
+set wrapper $::env(WRAPPER)
+
+# MODEL AT ONE CORNER
+read_liberty $liberty
+set cell [get_lib_cells -quiet */pavia_efe]
+if {[llength $cell] != 1} { error "$liberty has no cell pavia_efe" }
+
+# WRAPPER
+# Every pin of the model is tied to a top port of the same name, so that the constraints find the ports that
+# they find on the netlist. The supply pins stay open because the netlist has no supply ports.
+set supply_pins {VDD VSS}
+set declarations {}
+set connections {}
+set out [open $::env(OUTPUT).pins w]
+set bits {}
+foreach pin [get_lib_pins -of_objects $cell] {
+  if {[regexp {^(.*)\[(\d+)\]$} [get_name $pin] -> bus index]} { dict lappend bits $bus $index }
+}
+foreach pin [get_lib_pins -of_objects $cell] {
+  set name [get_name $pin]
+  set direction [get_property $pin direction]
+  if {![$pin is_bus]} { puts $out [join [list pin $name $direction] \t] }
+  if {[$pin is_bus_bit] || $name in $supply_pins} continue
+  set range ""
+  if {[$pin is_bus]} {
+    set indices [dict get $bits $name]
+    set range "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] "
+  }
+  lappend declarations "  $direction $range$name;"
+  lappend connections "    .$name\($name\)"
+}
+close $out
+
+set out [open $wrapper w]
+puts $out "module pavia_efe_model ([join [lmap line $connections { string range [lindex [split $line (] 0] 5 end }] {, }]);"
+puts $out [join $declarations \n]
+puts $out "  pavia_efe block (\n[join $connections ",\n"]\n  );"
+puts $out "endmodule"
+close $out
+
+read_verilog $wrapper
+link_design pavia_efe_model
+
+set ::clock_tree_built 1
+read_sdc $handoff/views.sdc
+
+report_worst_slack -max
+report_worst_slack -min
+write_port_timing $::env(OUTPUT)
+puts "Model timing of [llength [get_ports *]] ports written to $::env(OUTPUT)"
