@@ -32,7 +32,7 @@ run signoff-4.
 | bit slices | every scripted lane register in its band | pass, 7,866 registers | `make check-slices`, signoff-4 |
 | routing layers | signals on M1 to M7 | routed on M2 to M7, no router, DRC or LVS marker | signoff-4 |
 | static IR drop | 2.5% per rail | VDD 1.50%, VSS 1.91% at 72.8 mW (TT, workload) | signoff-4 |
-| placed cells | about 50,000 (ceiling 100,000) | 71,322 routed, 58,043 synthesized, G = 3 | signoff-4 |
+| placed cells | about 50,000 (ceiling 100,000) | 71,322 routed with 10,860 hold buffers, 58,043 synthesized, G = 3 (specification, Size) | signoff-4 |
 | clock tree | port skew within 50 ps | port skew 38.2 ps SS | signoff-4 |
 | clock slew | 60 ps at TT | 54.2 ps | signoff-4 |
 | data slew | 320 ps | 289.3 ps at SS | signoff-4 |
