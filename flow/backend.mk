@@ -1,7 +1,7 @@
 # BACK END
 # Included after the Makefile's placement stages, whose stamp and stage macros it reuses. Each stage below
 # reads the previous database and writes its own.
-.PHONY: stitch cts route eco final gds handoff signoff clock-report
+.PHONY: stitch cts route eco final gds picture handoff signoff clock-report
 
 define backend_stage
 $(BUILD)/stamps/$(1): $(2) flow/$(3).tcl flow/common.tcl constraints/func.sdc
@@ -59,6 +59,15 @@ gds: $(BUILD)/6_final.gds $(BUILD)/reports/layout.png
 
 $(BUILD)/reports/layout.png: $(BUILD)/6_final.gds scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $< $@
+
+# FLOORPLAN PICTURE
+# Macros, lane bands, units and pin edges of the final database, without wires, for the README.
+$(BUILD)/reports/floorplan.png: $(BUILD)/6_final.odb scripts/floorplan_boxes.tcl scripts/floorplan_picture.py
+	$(STAGE_ENV) INPUT=$< BOXES=$(BUILD)/reports/floorplan_boxes.txt $(OPENROAD) scripts/floorplan_boxes.tcl 2>&1 | \
+		tee $(BUILD)/logs/floorplan_picture.log; exit $${PIPESTATUS[0]}
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(BUILD)/reports/floorplan_boxes.txt $@
+
+picture: $(BUILD)/reports/floorplan.png
 
 # HAND-OFF VIEWS
 # Each corner's Liberty and SPEF come from a session with that corner alone loaded, because with several loaded
