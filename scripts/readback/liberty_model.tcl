@@ -13,6 +13,7 @@ if {[llength $cell] != 1} { error "$liberty has no cell pavia_efe" }
 # Every pin of the model is tied to a top port of the same name, so that the constraints find the ports that
 # they find on the netlist. The supply pins stay open because the netlist has no supply ports.
 set supply_pins {VDD VSS}
+set names {}
 set declarations {}
 set connections {}
 set out [open $::env(OUTPUT).pins w]
@@ -30,13 +31,14 @@ foreach pin [get_lib_pins -of_objects $cell] {
     set indices [dict get $bits $name]
     set range "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] "
   }
+  lappend names $name
   lappend declarations "  $direction $range$name;"
   lappend connections "    .$name\($name\)"
 }
 close $out
 
 set out [open $wrapper w]
-puts $out "module pavia_efe_model ([join [lmap line $connections { string range [lindex [split $line (] 0] 5 end }] {, }]);"
+puts $out "module pavia_efe_model ([join $names {, }]);"
 puts $out [join $declarations \n]
 puts $out "  pavia_efe block (\n[join $connections ",\n"]\n  );"
 puts $out "endmodule"
