@@ -128,6 +128,15 @@ include tests/verify.mk
 # BACK END AND PROJECT CHECKS
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/readback_views.mk
+include scripts/readback_liberty.mk
+
+# HAND-OFF READ-BACK
+# Every view read back by a tool, and their bad inputs. readback-liberty fails on the models' early
+# clock-to-output, which write_timing_model takes from the late arc.
+.PHONY: readback readback-bad
+readback: readback-views readback-liberty
+readback-bad: readback-views-bad readback-liberty-bad
 
 clean-flow:
 	rm -rf $(BUILD) $(SYNTH_WORK)

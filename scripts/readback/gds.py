@@ -20,7 +20,7 @@ def label_layers(technology):
         raise ViewError(f"no LEF/DEF layer map in {technology}")
     pairs = {}
     for name, layer, datatype in re.findall(r"'([^':]+?)\s*:\s*(\d+)/(\d+)'", layer_map):
-        if name.endswith(".LABEL"):
+        if re.fullmatch(r"M\d+\.LABEL", name):
             pairs[name[:-len(".LABEL")]] = (int(layer), int(datatype))
     if not pairs:
         raise ViewError(f"no .LABEL layers in the layer map of {technology}")

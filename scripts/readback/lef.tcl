@@ -197,9 +197,11 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 if {[array size shape_count] == 0} {
   fail obstructions "no routed signal shape found in $routed_path"
-} elseif {$bad_shapes ne {} || $required_missing ne {}} {
-  fail obstructions "[llength $bad_shapes] signal shapes outside the OBS ([first_lines $bad_shapes]),\
-    no OBS on {$required_missing}"
+} elseif {$required_missing ne {}} {
+  fail obstructions "no OBS on [join $required_missing {, }], [llength $bad_shapes] signal shapes outside the OBS\
+    ([first_lines $bad_shapes])"
+} elseif {$bad_shapes ne {}} {
+  fail obstructions "[llength $bad_shapes] signal shapes outside the OBS ([first_lines $bad_shapes])"
 } else {
   puts "PASS obstructions: OBS covers every routed signal shape ([join $layer_counts {, }])"
 }
