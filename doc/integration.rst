@@ -123,6 +123,19 @@ VDD and 1.91% on VSS at 72.8 mW (TT, the sustained workload's activity), and the
 top of it. The estimate counts at least 3 mW for each two-port register file and 2 mW for the
 single-port RAM. Their Liberty views give 5.5 and 2.8 mW at the workload's activity (run signoff-2), so no power is added.
 
+Known limits
+------------
+
+* The SRAMs have typical timing and power views only, so paths through them are estimates at SS and FF, and their
+  power is what Liberty states.
+* The timing models give each output one clock-to-output arc per edge, the late one, so their early arrival at an
+  output can be later than the block's own. The read-back found up to 143.5 ps at SS on ``res_tvalid`` (527.1 ps in
+  the netlist against 670.7 ps in the model), and more than 50 ps on ``cap_tvalid``, ``apb_pready`` and
+  ``load_tready``. Hold at the logic that receives these outputs must be checked on the netlist with its SPEF.
+* The timing models list VDD and VSS as plain input pins, not as supply pins.
+* The code has codewords of weight 4, as the specification states, so a frame can stop on a zero syndrome with
+  errors. Such a frame fails and is reported like any other.
+
 Software
 --------
 

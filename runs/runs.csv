@@ -25,3 +25,4 @@ route-6,5e4897a,detailed route of the cts-5 tree (clock slew 54.2 ps at TT),25.5
 signoff-3,5e4897a,sign-off of the cts-5 tree (final database after its ECO round),24.6,0.0,9.3,0,0,-
 eco-7,5e4897a,ECO stage with long routed wires split; on the route-6 database,24.8,0.0,9.4,0,0,-
 signoff-4,5e4897a,clean-checkout make signoff at 3daa386 (SIGNOFF PASS),24.8,0.0,9.4,0,0,-
+release-1.0,5e4897a,signoff-4 database with --release (SIGNOFF PASS) and every view read back,24.8,0.0,9.4,0,0,-

@@ -7,15 +7,19 @@ offset min-sum decoder decodes each frame, and each failing frame adds its likel
 accumulator and is reported as a 64-bit record and a 2,048-bit error pattern. The block is hardened flat on
 ASAP7 as `pavia_efe`, with a 1.0 GHz core clock at SS, 0.63 V, 100 C, ten SRAM macros and an APB register port.
 
-![routed design](runs/signoff-4.png)
+![floorplan of release 1.0](runs/release-1.0.png)
 
-The picture is the final layout of run signoff-4 (M3 to M7 and cell outlines, without the M8 and M9 straps): the
-ten macros along the north edge, the lane stripe under them, the set table in the south-east.
+The picture is the floorplan of release 1.0, drawn without wires by `make picture` from the final database: the
+ten SRAMs along the north edge (the set table `u_tset` in the south-east), the 32 lane register bands under them,
+the units' regions and the pin edges. The units of logic cells without a hierarchical name are inferred from their
+neighbours.
 
-**Status: signed off.** `make signoff` in a fresh clone of commit `3daa386`, from an empty build folder, ended
-SIGNOFF PASS with 29 checks passed and nothing pending (run signoff-4). The project's checks passed on the same
-database, and each of their 15 bad inputs failed. Bench figures are from commit `c804530`, routed figures from
-run signoff-4.
+**Status: release 1.0, signed off.** Release 1.0 is the layout of run signoff-4. `make signoff` in a fresh clone of
+commit `3daa386`, from an empty build folder, ended SIGNOFF PASS with 29 checks passed and nothing pending, and
+`signoff run --release` on the same database passed too. The hand-off views were written from that database and
+each was read back by a tool (`runs/release-1.0.rst`). The later commits add the read-back, the picture and the
+documents, and change no input of a flow stage. Bench figures are from commit `c804530`, routed figures from run
+signoff-4.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -53,17 +57,25 @@ Closed:
   simulation and the scan shift simulation, each seen to fail on its bad inputs (`make checks-bad`, signoff-4).
 - SIGNOFF PASS from a clean checkout (signoff-4), after the clock tree stage moved each leaf buffer to its flops
   (run cts-5) and the ECO stage split the one long wire that repair had left over the slew limit (run eco-7).
-- Hand-off views written from the signoff-4 database (`make handoff`).
+- Hand-off views written from the signoff-4 database (`make handoff`) and read back by tools (`make readback`):
+  the LEF in OpenROAD against the routed database, the GDS in KLayout, the netlist's ports against the LEF and
+  Liberty, and each corner's Liberty in OpenSTA against the netlist with its SPEF. Every read-back fails on its
+  bad inputs (`make readback-bad`, 22 cases).
+- Integration notes (`doc/integration.rst`) and the measured size (specification, Size) for release 1.0.
 
 Open:
 
+- The Liberty read-back fails on the models' early clock-to-output, and stays failing: `write_timing_model` keeps
+  only the late arc of each output, so the model's early arrival at `res_tvalid` is 143.5 ps later than the
+  block's at SS, and four outputs are over the 50 ps tolerance. Setup, hold and late clock-to-output agree within
+  31 ps at every corner. The integration notes ask for hold on those outputs from the netlist and SPEF.
 - The macros' timing views are typical only, so paths through them are estimates at SS and FF, and their power
   is what Liberty states.
 - The DRC deck runs on a sample of the die's 10 um windows: 56 of 276 in signoff-4, and two more draws of 56
   (seeds 2 and 3) passed on the same GDS. The rest of the die was not checked.
 - The ECO stage's incremental route can lose a pin's access point (DRT-1231), and then routes the whole block
   again, which doubles the run time. It happened once in five rounds.
-- No other tool has read the hand-off views back.
+- The timing models list VDD and VSS as plain input pins.
 
 ## Testbench
 
@@ -105,6 +117,8 @@ flat, so sign-off's timing of the one level is the flat timing and no separate f
 | `make report` | placed timing, slack by unit, congestion and the layout picture |
 | `make stitch cts route final gds` | the back-end stages, one database each |
 | `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDCs in `build/handoff/` |
+| `make readback` / `make readback-bad` | each hand-off view read back by a tool, and their bad inputs |
+| `make picture` | the floorplan picture of the final database |
 | `make signoff` | every stage to GDS, the project's own checks, then `signoff run signoff/pavia_efe.toml` (about three hours at 8 threads; outside CI) |
 | `make checks` / `make checks-bad` | the project's own checks on the routed database, and their bad inputs |
 | `python3 model/selftest.py` | the model's self-test |
