@@ -130,13 +130,15 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/readback_views.mk
 include scripts/readback_liberty.mk
+include scripts/readback_sdc.mk
+include scripts/eco_case.mk
 
 # HAND-OFF READ-BACK
 # Every view read back by a tool, and their bad inputs. readback-liberty fails on the models' early
 # clock-to-output, which write_timing_model takes from the late arc.
 .PHONY: readback readback-bad
-readback: readback-views readback-liberty
-readback-bad: readback-views-bad readback-liberty-bad
+readback: readback-views readback-liberty readback-sdc
+readback-bad: readback-views-bad readback-liberty-bad readback-sdc-bad
 
 clean-flow:
 	rm -rf $(BUILD) $(SYNTH_WORK)

@@ -19,6 +19,7 @@ $(eval $(call backend_stage,5_1_grt,$(BUILD)/4_2_cts.odb,route,STEP=global))
 $(eval $(call backend_stage,5_2_route,$(BUILD)/5_1_grt.odb,route,STEP=detail))
 $(eval $(call backend_stage,5_3_eco,$(BUILD)/5_2_route.odb,eco))
 $(eval $(call backend_stage,6_final,$(BUILD)/5_3_eco.odb,finish))
+$(BUILD)/stamps/5_3_eco: flow/eco_route.tcl
 
 stitch: $(BUILD)/4_1_stitch.odb
 cts: $(BUILD)/4_2_cts.odb $(BUILD)/reports/clock_4_2_cts.txt
@@ -75,12 +76,12 @@ picture: $(BUILD)/reports/floorplan.png
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
 
-$(HANDOFF)/views.sdc: constraints/func.sdc
-	@mkdir -p $(HANDOFF)
+$(BUILD)/views_source.sdc: constraints/func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/pavia_efe_%.lib: $(BUILD)/6_final.odb flow/handoff.tcl $(HANDOFF)/views.sdc
-	$(STAGE_ENV) INPUT=$< CORNER=$* HANDOFF=$(HANDOFF) $(OPENROAD) flow/handoff.tcl 2>&1 | \
+$(HANDOFF)/pavia_efe_%.lib: $(BUILD)/6_final.odb flow/handoff.tcl $(BUILD)/views_source.sdc
+	@mkdir -p $(HANDOFF)
+	$(STAGE_ENV) INPUT=$< CORNER=$* HANDOFF=$(HANDOFF) VIEWS_SDC=$(BUILD)/views_source.sdc $(OPENROAD) flow/handoff.tcl 2>&1 | \
 		tee $(BUILD)/logs/handoff_$*.log; exit $${PIPESTATUS[0]}
 
 $(HANDOFF)/pavia_efe_%.spef: $(HANDOFF)/pavia_efe_%.lib ;
@@ -92,12 +93,21 @@ $(HANDOFF)/pavia_efe.gds: $(BUILD)/6_final.gds
 $(HANDOFF)/pavia_efe.v: $(BUILD)/6_final.v
 	cp $< $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
+# The constraints go out as the timer holds them on the final database, with every corner loaded, so that they
+# load without the sign-off install and keep each port delay's reference register.
+define handoff_sdc
+$(HANDOFF)/$(1).sdc: $(2) $(BUILD)/6_final.odb flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF)
-	cp $< $@
+	$(STAGE_ENV) INPUT=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef SOURCE=$(2) OUTPUT=$$@ $(OPENROAD) \
+		flow/handoff_sdc.tcl 2>&1 | tee $(BUILD)/logs/handoff_$(1)_sdc.log; exit $$$${PIPESTATUS[0]}
+endef
+$(eval $(call handoff_sdc,func,constraints/func.sdc))
+$(eval $(call handoff_sdc,shift,constraints/shift.sdc))
+$(eval $(call handoff_sdc,views,$(BUILD)/views_source.sdc))
 
 handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pavia_efe_$(corner).lib $(HANDOFF)/pavia_efe_$(corner).spef) \
-	$(HANDOFF)/pavia_efe.lef $(HANDOFF)/pavia_efe.gds $(HANDOFF)/pavia_efe.v $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
+	$(HANDOFF)/pavia_efe.lef $(HANDOFF)/pavia_efe.gds $(HANDOFF)/pavia_efe.v $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc \
+	$(HANDOFF)/views.sdc
 
 # SIGN-OFF
 # Every stage from synthesis to GDS, the project's own checks on the routed database, and the whole sign-off

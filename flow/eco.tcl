@@ -2,6 +2,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage
 source flow/extract.tcl
+source flow/eco_route.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set reports $build/reports
 
@@ -158,18 +159,9 @@ puts "ECO cells changed: [dict size $changed], cells touched: [dict size $touche
 global_route -end_incremental -congestion_report_file $reports/congestion_5_3_eco.rpt
 
 # DETAILED ROUTE
-# Should a pin still lose its access point, every signal wire is removed and the whole block is routed again
-# on the same guides, which takes about as long as the first detailed route. The first ECO round met that in its
-# third iteration, on the D pin of a generator register, with 788 markers left.
-if {[catch {detailed_route -output_drc $reports/drc_5_3_eco.rpt -verbose 1} message]} {
-  puts "ECO detailed route stopped ($message), routing every signal net again"
-  foreach net [[block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  detailed_route -output_drc $reports/drc_5_3_eco.rpt -droute_end_iter 64 -verbose 1
-}
+# The first ECO round stopped in its third iteration on a generator register's D pin without an access point,
+# with 788 markers left.
+route_with_recovery $reports/drc_5_3_eco.rpt
 if {![design_is_routed]} {
   error "design has unrouted nets after the ECO"
 }

@@ -12,7 +12,7 @@ read_db $::env(INPUT)
 # The view's constraints are the functional ones without port driving cells. With a driver on the clock port,
 # write_timing_model adds its delay to every arc.
 set ::clock_tree_built 1
-read_sdc $handoff/views.sdc
+read_sdc $::env(VIEWS_SDC)
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

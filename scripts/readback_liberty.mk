@@ -8,6 +8,7 @@ LIBERTY_DIR := $(READBACK_DIR)/liberty
 LIBERTY_CORNERS := SS TT FF
 LIBERTY_THREADS ?= 4
 LIBERTY_TIMEOUT ?= 1200
+VIEWS_SDC ?= $(BUILD)/views_source.sdc
 
 .PHONY: readback-liberty readback-liberty-bad readback-liberty-force $(addprefix readback-liberty-,$(LIBERTY_CORNERS))
 
@@ -19,7 +20,7 @@ readback-liberty-force:
 # Written once a corner and kept while the hand-off views are older. A missing view fails in the session.
 $(LIBERTY_DIR)/netlist_%.tsv: scripts/readback/liberty_block.tcl scripts/readback/liberty_measure.tcl
 	@mkdir -p $(@D)
-	@CORNER=$* HANDOFF=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) BUILD=$(LIBERTY_DIR) THREADS=$(LIBERTY_THREADS) OUTPUT=$@.part \
+	@CORNER=$* HANDOFF=$(HANDOFF) VIEWS_SDC=$(VIEWS_SDC) FLOW_HOME=$(FLOW_HOME) BUILD=$(LIBERTY_DIR) THREADS=$(LIBERTY_THREADS) OUTPUT=$@.part \
 	  timeout $(LIBERTY_TIMEOUT) openroad -no_init -exit -threads $(LIBERTY_THREADS) scripts/readback/liberty_block.tcl \
 	  > $(@:.tsv=.log) 2>&1; \
 	status=$$?; \
@@ -29,13 +30,13 @@ $(LIBERTY_DIR)/netlist_%.tsv: scripts/readback/liberty_block.tcl scripts/readbac
 	mv $@.part $@
 
 $(foreach corner,$(LIBERTY_CORNERS),$(eval $(LIBERTY_DIR)/netlist_$(corner).tsv: \
-  $(wildcard $(HANDOFF)/pavia_efe.v $(HANDOFF)/pavia_efe_$(corner).spef $(HANDOFF)/views.sdc)))
+  $(wildcard $(HANDOFF)/pavia_efe.v $(HANDOFF)/pavia_efe_$(corner).spef $(VIEWS_SDC))))
 
 # MODEL TIMING AND COMPARISON
 # Arguments: corner, Liberty file, prefix of the session's files. The log collects the PASS and FAIL lines.
 define liberty_readback
 	rm -f $(3)_model.tsv $(3)_model.tsv.pins $(3)_table.tsv; \
-	CORNER=$(1) HANDOFF=$(HANDOFF) LIBERTY=$(2) WRAPPER=$(3)_wrapper.v OUTPUT=$(3)_model.tsv \
+	CORNER=$(1) HANDOFF=$(HANDOFF) VIEWS_SDC=$(VIEWS_SDC) LIBERTY=$(2) WRAPPER=$(3)_wrapper.v OUTPUT=$(3)_model.tsv \
 	  timeout $(LIBERTY_TIMEOUT) sta -no_init -no_splash -exit -threads $(LIBERTY_THREADS) \
 	  scripts/readback/liberty_model.tcl > $(3)_model.log 2>&1; \
 	status=$$?; \

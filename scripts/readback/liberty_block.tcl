@@ -15,7 +15,7 @@ link_design pavia_efe
 # The constraints come before the parasitics, as in the hand-off session, so that the same reference registers
 # are chosen for the port delays.
 set ::clock_tree_built 1
-read_sdc $handoff/views.sdc
+read_sdc $::env(VIEWS_SDC)
 read_spef $handoff/pavia_efe_$corner.spef
 
 report_worst_slack -max

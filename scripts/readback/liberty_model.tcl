@@ -48,7 +48,7 @@ read_verilog $wrapper
 link_design pavia_efe_model
 
 set ::clock_tree_built 1
-read_sdc $handoff/views.sdc
+read_sdc $::env(VIEWS_SDC)
 
 report_worst_slack -max
 report_worst_slack -min

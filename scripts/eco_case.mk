@@ -1,0 +1,16 @@
+# PLANTED ECO CASE
+# A copy of the ECO stage's routed database with one new cell put flush against a routed pin, then routed by the
+# ECO stage's recovering detailed route. It shows the recovery and its run time, and runs outside CI.
+ECO_CASE := build/eco_case
+
+$(ECO_CASE)/planted.odb: $(BUILD)/5_3_eco.odb scripts/eco_case/plant.tcl flow/common.tcl
+	@mkdir -p $(ECO_CASE)
+	$(STAGE_ENV) INPUT=$< OUTPUT=$@ /usr/bin/time -f 'Elapsed %e s, peak %M kB' $(OPENROAD) scripts/eco_case/plant.tcl 2>&1 | \
+		tee $(ECO_CASE)/plant.log; exit $${PIPESTATUS[0]}
+
+$(ECO_CASE)/routed.odb: $(ECO_CASE)/planted.odb scripts/eco_case/route.tcl flow/eco_route.tcl
+	$(STAGE_ENV) INPUT=$< OUTPUT=$@ REPORTS=$(ECO_CASE) /usr/bin/time -f 'Elapsed %e s, peak %M kB' \
+		$(OPENROAD) scripts/eco_case/route.tcl 2>&1 | tee $(ECO_CASE)/route.log; exit $${PIPESTATUS[0]}
+
+eco-case: $(ECO_CASE)/routed.odb
+.PHONY: eco-case
