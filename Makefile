@@ -132,6 +132,7 @@ include scripts/readback_views.mk
 include scripts/readback_liberty.mk
 include scripts/readback_sdc.mk
 include scripts/eco_case.mk
+include scripts/analysis/analysis.mk
 
 # HAND-OFF READ-BACK
 # Every view read back by a tool, and their bad inputs. readback-liberty fails on the models' early

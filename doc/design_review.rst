@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it and
 recomputing its budgets. A second reading of the plan added cases 15 to 20. The changes that those cases brought
 were reviewed again in the same way, against the requirements and the specification alone, which added cases 21 to
-28. Every case below held for the plan as it then stood, and the specification carries the fix or the stated
+28. A reading of the release 1.0 hand-off set against the integration notes added case 29. Every case below held
+for the plan or the release as it then stood, and the specification carries the fix or the stated
 behaviour. The last column names the testbench run or flow run that
 shows the fix; the bench runs are listed in the testbench section of the README.
 
@@ -196,6 +197,16 @@ shows the fix; the bench runs are listed in the testbench section of the README.
      - A stop and a run start empty every stage from the generators to the FIFO. The noise path holds in the cycle
        in which a completed word would meet a full FIFO.
      - restart compared with a fresh run; ``frame_excess_cycles`` in the workload
+   * - 29
+     - The hand-off constraints of release 1.0 were copies of the mode files. Those source the sign-off command's
+       helper to pick each port delay's reference register, so they do not load at the chip. A port delay resolved
+       to a number at one corner is wrong at the other, since the stream registers arrive about 375 to 396 ps late
+       at SS and 194 to 206 ps early at FF.
+     - serious
+     - Each mode is written as OpenSTA holds it on the final database with the three corners loaded, so every port
+       delay keeps its ``-reference_pin`` register and counts from that register's arrival at any corner.
+     - ``make readback-sdc`` at SS and FF with the install hidden, and its bad input ``ports-FF-resolved_at_ss``
+       (release 1.0.1)
 
 Checked and found sound in the first review: each macro port does at most one access a cycle; layer L+1 reads each
 column one cycle after layer L writes it; the value and sign memory address separation; message and saturation

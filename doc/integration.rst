@@ -21,11 +21,46 @@ file                       contents
 ``pavia_efe.v``            the final netlist, with the scan flops and chains
 ``pavia_efe_SS.lib`` etc.  timing models at SS, TT and FF, each written with that corner alone loaded
 ``pavia_efe_SS.spef`` etc. parasitics of the block's own wires, extracted once and read for each corner
-``func.sdc``, ``shift.sdc`` the block's mode constraints
-``views.sdc``              the functional constraints that the timing models were written from
+``func.sdc``, ``shift.sdc`` the block's mode constraints as the timer holds them on the final database
+``views.sdc``              the functional constraints without port driving cells, under which the timing models
+                           were written, in the same form
 =========================  ===================================================================================
 
 The specification and the bit-exact Python model (``model/``) go with the views.
+
+Constraints
+~~~~~~~~~~~
+
+The mode files in ``constraints/`` pick each port delay's reference register with a helper of the sign-off command,
+so they are not handed off. ``make handoff`` reads each of them on the final database with the SS, TT and FF corners
+loaded and writes what OpenSTA then holds. Each written file names the commit and the final DEF that it came from,
+and is generated, so a change goes into ``constraints/`` and the file is written again. The times are in ps and the
+capacitances in fF, the units of the kit's libraries.
+
+Every port delay counts from the clock arrival at one register of the block, which the file names with
+``-reference_pin``. That register is the one nearest the mean arrival of its clock's registers at all three corners,
+so the port budgets of the interface specification hold at every corner without change. A delay resolved to a number
+at one corner would be wrong at the other by the difference in insertion delay, about 190 ps on ``clk``. The
+reference registers of release 1.0.1 and their arrivals (late, early) are:
+
+=========  ==================================================  ===================  ===================
+clock      reference register                                  SS                   FF
+=========  ==================================================  ===================  ===================
+``clk``    ``u_loader.g_lane[30].entry[2][3]$_DFFE_PP_``       398.9 ps, 343.4 ps   242.8 ps, 211.3 ps
+``pclk``   ``u_regs.set_first[1]$_SDFFE_PP0P_``                141.0 ps, 120.8 ps   82.9 ps, 71.8 ps
+=========  ==================================================  ===================  ===================
+
+Use ``func.sdc`` and ``shift.sdc`` to time the block's netlist with its SPEF, alone or inside a flat timing run of
+the chip. ``views.sdc`` records the conditions of the timing models and serves the same netlist. It cannot be read
+with a timing model alone, since its reference registers are inside the block. At the chip, a timing model is timed
+under the chip's own constraints, because its arcs already hold the block's clock insertion delay.
+
+``make readback-sdc`` times each written file on the netlist and SPEF in OpenSTA, in a session that cannot reach the
+sign-off install, at SS and FF. It holds the constraints, the reference registers' arrivals and the setup and hold
+slack of every path group and port to those of the source mode timed on the database, within 2 ps.
+
+Timing models
+~~~~~~~~~~~~~
 
 The timing models come from ``views.sdc``, which is ``func.sdc`` without its port driving cells. Their arcs hold the
 block's own path from each pin, with the clock tree's insertion delay inside the block and this corner's
