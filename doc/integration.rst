@@ -8,8 +8,8 @@ arithmetic in the specification.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/`` from the routed database. Release 1.0 takes them from
-the database of run signoff-4.
+``make handoff`` writes the views into ``build/handoff/`` from the routed database. Release 1.0.1 takes them from
+the database of run signoff-5, whose layout equals that of release 1.0 (run signoff-4).
 
 =========================  ===================================================================================
 file                       contents

@@ -14,12 +14,14 @@ ten SRAMs along the north edge (the set table `u_tset` in the south-east), the 3
 the units' regions and the pin edges. The units of logic cells without a hierarchical name are inferred from their
 neighbours.
 
-**Status: release 1.0, signed off.** Release 1.0 is the layout of run signoff-4. `make signoff` in a fresh clone of
-commit `3daa386`, from an empty build folder, ended SIGNOFF PASS with 29 checks passed and nothing pending, and
-`signoff run --release` on the same database passed too. The hand-off views were written from that database and
-each was read back by a tool (`runs/release-1.0.rst`). The later commits add the read-back, the picture and the
-documents, and change no input of a flow stage. Bench figures are from commit `c804530`, routed figures from run
-signoff-4.
+**Status: release 1.0.1, signed off.** Release 1.0.1 is the layout of run signoff-5, made by `make signoff` in a
+fresh clone of commit `aa1a490` from an empty build folder: SIGNOFF PASS with 29 checks passed and nothing pending.
+The same clone ran `signoff run --release` (PASS), the project's checks, the hand-off views and their read-back
+(`runs/release-1.0.1.rst`). Its netlist and DEF are byte for byte those of release 1.0 (run signoff-4, commit
+`3daa386`), and its GDS equals release 1.0's in content, so every routed figure below holds for both. Release 1.0.1
+differs from release 1.0 in its hand-off constraints, which now load without the sign-off install, and in the ECO
+stage's recovery from a lost pin access point. Bench figures are from commit `c804530`, routed figures from runs
+signoff-4 and signoff-5.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -57,11 +59,20 @@ Closed:
   simulation and the scan shift simulation, each seen to fail on its bad inputs (`make checks-bad`, signoff-4).
 - SIGNOFF PASS from a clean checkout (signoff-4), after the clock tree stage moved each leaf buffer to its flops
   (run cts-5) and the ECO stage split the one long wire that repair had left over the slew limit (run eco-7).
-- Hand-off views written from the signoff-4 database (`make handoff`) and read back by tools (`make readback`):
+- Hand-off views written from the signoff-4 and signoff-5 databases (`make handoff`) and read back by tools (`make readback`):
   the LEF in OpenROAD against the routed database, the GDS in KLayout, the netlist's ports against the LEF and
   Liberty, and each corner's Liberty in OpenSTA against the netlist with its SPEF. Every read-back fails on its
-  bad inputs (`make readback-bad`, 22 cases).
+  bad inputs (`make readback-bad`, 26 cases in release 1.0.1).
 - Integration notes (`doc/integration.rst`) and the measured size (specification, Size) for release 1.0.
+- Hand-off constraints of release 1.0.1 written as OpenSTA holds them on the final database, with every port
+  delay's reference register, and read back in OpenSTA without the sign-off install at SS and FF against the
+  source modes (`make readback-sdc`). The copy of the source file, as release 1.0 handed it off, is one of its bad
+  inputs and fails to load.
+- The ECO stage's detailed route recovers from a lost pin access point (DRT-1231) by rerouting the nets around the
+  pin in up to three passes, before any whole-block route (`flow/eco_route.tcl`, run eco-8).
+- Measurements on the release database for release 1.1 (`runs/analysis-1.rst`, `make analysis`): clock arrivals by
+  gated branch, hold cells by class, unit, kind of path and stage (`make hold-cells`), hold loss per endpoint from
+  global route to the ECO stage, estimated against extracted wire RC, and the worst path of each class.
 
 Open:
 
@@ -73,8 +84,11 @@ Open:
   is what Liberty states.
 - The DRC deck runs on a sample of the die's 10 um windows: 56 of 276 in signoff-4, and two more draws of 56
   (seeds 2 and 3) passed on the same GDS. The rest of the die was not checked.
-- The ECO stage's incremental route can lose a pin's access point (DRT-1231), and then routes the whole block
-  again, which doubles the run time. It happened once in five rounds.
+- The ECO stage's recovery passes have not run on a real stop. The planted case (`make eco-case`, one new cell
+  flush against a routed pin) routed clean in its first pass (run eco-8), and the stop has not recurred since the
+  first ECO round.
+- Release 1.1 (fewer hold cells at their cause) has not started. The measurements of `runs/analysis-1.rst` are its
+  input.
 - The timing models list VDD and VSS as plain input pins.
 
 ## Testbench
@@ -117,7 +131,9 @@ flat, so sign-off's timing of the one level is the flat timing and no separate f
 | `make report` | placed timing, slack by unit, congestion and the layout picture |
 | `make stitch cts route final gds` | the back-end stages, one database each |
 | `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDCs in `build/handoff/` |
-| `make readback` / `make readback-bad` | each hand-off view read back by a tool, and their bad inputs |
+| `make readback` / `make readback-bad` | each hand-off view read back by a tool (`readback-sdc` for the constraints), and their bad inputs |
+| `make eco-case` | the planted ECO case: one new cell against a routed pin, routed by the ECO stage's recovering route |
+| `make analysis` / `make hold-cells` | the measurements of `runs/analysis-1.rst` on `build/flow`, and the hold-cell count alone |
 | `make picture` | the floorplan picture of the final database |
 | `make signoff` | every stage to GDS, the project's own checks, then `signoff run signoff/pavia_efe.toml` (about three hours at 8 threads; outside CI) |
 | `make checks` / `make checks-bad` | the project's own checks on the routed database, and their bad inputs |
