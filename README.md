@@ -109,7 +109,8 @@ runs take about 2.5 s of simulation together.
 | limits | frames that all fail at limit 16, frames held on a four-bit near-codeword, frames that never fail |
 | noisy | frames with hundreds of errors at limits 1 and 16, so every capture bit is seen as a one |
 
-`signoff run --only mutants` catches 30 of 30 mutants over all modules and 20 of 20 in control logic, and coverage
+The testbench files equal their locked copies (`signoff run --only lock`), and they are not edited for the
+area and power work. `signoff run --only mutants` catches 30 of 30 mutants over all modules and 20 of 20 in control logic, and coverage
 reaches 98.8% of lines and 97.3% of branches (commit `c804530`). The noisy run's third case, `noisy_tail`, carries a
 biased sample from octave 33 of generator 2, so that stream B and the high leading-zero counts are reached, and the
 model check fails if a change of the vectors loses that sample. The stall mutant of the inverse-CDF pipeline is
