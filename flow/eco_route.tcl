@@ -1,8 +1,9 @@
 # INCREMENTAL DETAILED ROUTE WITH RECOVERY
 # An incremental route can stop on a pin without an access point (DRT-1231), on a net that kept its wires. The
 # pin's net and every signal net on the cells around it then lose their wires, and the route runs again at the
-# session's thread count. The reach grows with each pass. Only after the last pass is every signal wire removed
-# and the whole block routed again on the same guides, which takes as long as the first detailed route.
+# session's thread count. The reach grows with each pass. Only after the last pass, or after a pass that ends with
+# markers left, is every signal wire removed and the whole block routed again on the same guides, which takes as
+# long as the first detailed route. A replay of the first ECO round ended its first recovery pass with 470 markers.
 proc route_with_recovery {drc_report {passes 3}} {
   set reaches {1.0 3.0 6.0}
   for {set pass 0} {$pass <= $passes} {incr pass} {
@@ -12,8 +13,10 @@ proc route_with_recovery {drc_report {passes 3}} {
     set log [utl::teeStringEnd]
     set elapsed [expr {[clock seconds] - $start}]
     if {!$failed} {
-      puts "ECO route: pass $pass routed in $elapsed s"
-      return $pass
+      set markers [route_markers $log]
+      puts "ECO route: pass $pass routed in $elapsed s with $markers markers left"
+      if {!$markers} { return $pass }
+      break
     }
 
     set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]]
@@ -26,16 +29,34 @@ proc route_with_recovery {drc_report {passes 3}} {
     release_wires_around $pins [lindex $reaches $pass] [expr {$pass + 1}]
   }
 
-  puts "ECO route: recovery passes exhausted, whole-block route as the last step"
+  puts "ECO route: whole-block route as the last step"
   foreach net [[block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   set start [clock seconds]
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  puts "ECO route: whole-block route in [expr {[clock seconds] - $start}] s"
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "ECO whole-block route stopped: $message"
+  }
+  set markers [route_markers $log]
+  puts "ECO route: whole-block route in [expr {[clock seconds] - $start}] s with $markers markers left"
+  if {$markers} {
+    error "ECO whole-block route left $markers markers"
+  }
   return [expr {$passes + 1}]
+}
+
+# The router's last count of markers in a captured log. A log without one fails.
+proc route_markers {log} {
+  set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+  if {![llength $counts]} {
+    error "ECO route: no marker count in the router's log"
+  }
+  return [lindex $counts end]
 }
 
 # The pins' nets and every signal net on the cells within reach of the pins' cells lose their wires.

@@ -123,4 +123,7 @@ Not run or not checked
 * The SRAMs' timing views are typical only, so their paths at SS and FF are estimates.
 * The limits of the Liberty and view read-backs listed in the release 1.0 record hold here too. The constraint
   read-back compares at SS and FF only, not at TT.
+* The ECO route step of ``aa1a490`` takes a pass that ends without a stop as routed, whatever markers it leaves.
+  The replay of run eco-8 showed such a pass, and a later commit fixes the step. Release 1.0.1's own ECO stage
+  ended its first pass with no marker, so its layout is not affected.
 * The picture of the README is release 1.0's; the layout is the same, so it was not drawn again.

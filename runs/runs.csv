@@ -26,7 +26,7 @@ signoff-3,5e4897a,sign-off of the cts-5 tree (final database after its ECO round
 eco-7,5e4897a,ECO stage with long routed wires split; on the route-6 database,24.8,0.0,9.4,0,0,-
 signoff-4,5e4897a,clean-checkout make signoff at 3daa386 (SIGNOFF PASS),24.8,0.0,9.4,0,0,-
 release-1.0,5e4897a,signoff-4 database with --release (SIGNOFF PASS) and every view read back,24.8,0.0,9.4,0,0,-
-eco-8,5e4897a,planted ECO case on the signoff-4 database (one cell against a routed pin; routed in the first pass),24.8,0.0,9.4,0,0,-
+eco-8,5e4897a,planted ECO case on the signoff-4 database (routed in the first pass) and replay of the first ECO round (DRT-1231 recovered; 470 markers left),14.4,-,-6.1,-,470,-
 signoff-5,5e4897a,clean-checkout make signoff at aa1a490 (SIGNOFF PASS; netlist and DEF equal signoff-4),24.8,0.0,9.4,0,0,-
 release-1.0.1,5e4897a,signoff-5 database with --release (SIGNOFF PASS) and every view read back,24.8,0.0,9.4,0,0,-
 analysis-1,5e4897a,measurements on the signoff-4 database for release 1.1,24.8,0.0,9.4,-,-,-

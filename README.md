@@ -69,7 +69,8 @@ Closed:
   source modes (`make readback-sdc`). The copy of the source file, as release 1.0 handed it off, is one of its bad
   inputs and fails to load.
 - The ECO stage's detailed route recovers from a lost pin access point (DRT-1231) by rerouting the nets around the
-  pin in up to three passes, before any whole-block route (`flow/eco_route.tcl`, run eco-8).
+  pin in up to three passes, before any whole-block route, and fails on markers left after that route
+  (`flow/eco_route.tcl`, run eco-8).
 - Measurements on the release database for release 1.1 (`runs/analysis-1.rst`, `make analysis`): clock arrivals by
   gated branch, hold cells by class, unit, kind of path and stage (`make hold-cells`), hold loss per endpoint from
   global route to the ECO stage, estimated against extracted wire RC, and the worst path of each class.
@@ -84,9 +85,11 @@ Open:
   is what Liberty states.
 - The DRC deck runs on a sample of the die's 10 um windows: 56 of 276 in signoff-4, and two more draws of 56
   (seeds 2 and 3) passed on the same GDS. The rest of the die was not checked.
-- The ECO stage's recovery passes have not run on a real stop. The planted case (`make eco-case`, one new cell
-  flush against a routed pin) routed clean in its first pass (run eco-8), and the stop has not recurred since the
-  first ECO round.
+- The ECO stage's bounded recovery is shown only in part (run eco-8). The planted case (`make eco-case`, one new
+  cell flush against a routed pin) routed clean in its first pass. A replay of the first ECO round stopped on the
+  same pin and the first recovery pass got past it, but left 470 markers around that round's unpadded cells, which
+  release 1.0.1's route step (`aa1a490`) would have accepted. The later commit counts the markers and goes to the
+  whole-block route when any are left; that path was not run end to end.
 - Release 1.1 (fewer hold cells at their cause) has not started. The measurements of `runs/analysis-1.rst` are its
   input.
 - The timing models list VDD and VSS as plain input pins.
