@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it and
 recomputing its budgets. A second reading of the plan added cases 15 to 20. The changes that those cases brought
 were reviewed again in the same way, against the requirements and the specification alone, which added cases 21 to
-28. A reading of the release 1.0 hand-off set against the integration notes added case 29. Every case below held
+28. A reading of the release 1.0 hand-off set against the integration notes added case 29, and the review of the
+plan for release 1.1 (fewer hold cells at their cause) cases 30 to 34. Every case below held
 for the plan or the release as it then stood, and the specification carries the fix or the stated
 behaviour. The last column names the testbench run or flow run that
 shows the fix; the bench runs are listed in the testbench section of the README.
@@ -207,6 +208,47 @@ shows the fix; the bench runs are listed in the testbench section of the README.
        delay keeps its ``-reference_pin`` register and counts from that register's arrival at any corner.
      - ``make readback-sdc`` at SS and FF with the install hidden, and its bad input ``ports-FF-resolved_at_ss``
        (release 1.0.1)
+   * - 30
+     - Reordering the scan chains after the clock tree must keep hops local and choose a hop's direction where it
+       crosses leaf nets. Hold binds at FF, with the 10 ps uncertainty and about 20 ps of OCV below the common
+       point, so nominal SS arrivals would pick the wrong direction, and long hops gave signoff-2's slew misses.
+     - serious
+     - The clock tree stage stitches chains 0 to 6 again once the tree is legalized: flops of one leaf net in
+       sequence, leaf nets in nearest-neighbour order, and a leaf clocked more than 2 ps later than the current one
+       at FF (early, derated) costs distance. Repair then buffers long hops for slew. The member set, lengths and
+       chain ends are kept.
+     - runs hold-1 to hold-3 (scan-only hold buffers at global route from 3,392 to about 200); the shift simulation
+       and the shift mode of release 1.1
+   * - 31
+     - The kit's delay cells (``HB1xp67`` to ``HB4xp67``) would cut the count without removing a cause. Their
+       tables end at 23 fF, where the SS output slew is about 400 ps against 320, and the kit's list names them for
+       hard pin access.
+     - minor
+     - Not used: they stay on the don't-use list with every ``xp`` cell, so no delay cell is placed and none can
+       appear in the ECO stage.
+     - the hold-cell count of release 1.1 (``make hold-cells``), which counts delay cells as hold cells
+   * - 32
+     - Hold margins set from a round figure, or judged at global route, do not show what detailed route and the
+       ECO stage take: detailed route took 13.5 ps of hold in route-6 and 31 ps in route-1.
+     - serious
+     - Margins come from release 1.0's measured loss per endpoint at FF (12 ps functional, the 99th percentile from
+       global route to detailed route; 9 and 5 ps on scan hops), and are judged on release 1.1's routed and ECO'd
+       database against sign-off.
+     - release 1.1 (run signoff-6): ECO hold buffers and sign-off hold at every corner in both modes
+   * - 33
+     - A hold-cell target counted in one total can be met by moving cells between classes or by swapping buffers
+       for delay cells.
+     - minor
+     - The target is counted as cells and as area, by class (scan hop only, scan and functional, functional only),
+       by the committed counting script of release 1.0.1, with delay cells counted as hold cells.
+     - ``make hold-cells`` on release 1.1 against release 1.0 (``runs/release-1.1.rst``)
+   * - 34
+     - The SRAM clock pins hung on a ``BUFx4`` each at the leaf level, 28 to 65 ps after the mean flop at SS, while
+       the SRAM views ask for 50 ps of hold on every input: 4,476 hold buffers stood in front of SRAM inputs.
+     - serious
+     - The macro clock buffer is a ``BUFx12f`` fed above the leaf level, so the SRAMs are clocked before their flops.
+       Write setup at global route kept +141.7 ps (run hold-3).
+     - runs hold-1 to hold-3 and release 1.1 (run signoff-6)
 
 Checked and found sound in the first review: each macro port does at most one access a cycle; layer L+1 reads each
 column one cycle after layer L writes it; the value and sign memory address separation; message and saturation

@@ -124,8 +124,9 @@ Scan test
 
 In scan test ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns. There are eight chains. Chains 0 to
 6 are on ``clk`` and chain 7 on ``pclk``, so a shift runs both clocks. Every scan flop has only an inverted output,
-so a flop can hold the complement of the bit shifted in. The chain listing written by the stitching stage
-(``build/flow/scan_chains.txt``) gives each flop's position and marks those that hold the complement.
+so a flop can hold the complement of the bit shifted in. The chain listing written by the clock tree stage, which
+stitches the chains again by leaf net once the tree is built (``build/flow/scan_chains.txt``), gives each flop's
+position and marks those that hold the complement.
 
 =======  ===========  =========
 chain    clock        flops

@@ -20,6 +20,7 @@ $(eval $(call backend_stage,5_2_route,$(BUILD)/5_1_grt.odb,route,STEP=detail))
 $(eval $(call backend_stage,5_3_eco,$(BUILD)/5_2_route.odb,eco))
 $(eval $(call backend_stage,6_final,$(BUILD)/5_3_eco.odb,finish))
 $(BUILD)/stamps/5_3_eco: flow/eco_route.tcl
+$(BUILD)/stamps/4_2_cts: flow/scan_order.tcl
 
 stitch: $(BUILD)/4_1_stitch.odb
 cts: $(BUILD)/4_2_cts.odb $(BUILD)/reports/clock_4_2_cts.txt

@@ -89,7 +89,15 @@ puts [format "Gate delay buffers %d, register arrivals at SS: %.1f to %.1f ps, m
 
 # MACROS ON THE REGISTER TREE
 # Each macro clock pin gets a buffer of its own beside it, fed from the net that feeds the nearest leaf buffer,
-# so that the macro is clocked with the flops it talks to.
+# so that the macro is clocked with the flops it talks to. A BUFx4 there drove the pin's 25 fF with 105 ps of
+# slew at SS and clocked the macros 28 to 65 ps after the mean flop, which took 4,476 hold buffers in front of
+# their inputs (runs/analysis-1.rst, Where the spread comes from), since the macros' views ask for 50 ps of hold
+# on every input. The buffer is therefore a BUFx12f, and it is fed two levels above the leaf buffer's input, so
+# that the macros are clocked before their flops. On the placement estimate the leaf buffer's feed clocked them
+# 0 to 33 ps after the median flop at SS (run hold-1), one level up 5 to 36 ps before it (hold-2), and two levels
+# up 22 to 42 ps before it, the trapping-set macro 115 ps (hold-4). At global route the hold buffers with an SRAM
+# input among their ends went from 2,331 (release 1.0.1) to 1,840 (hold-1) and 828 (hold-2), and on the smaller
+# core from 1,298 (hold-3, one level up) to 624 (hold-4), where the worst SRAM write kept +204 ps of setup.
 proc leaf_buffers {root_name} {
   set found {}
   set pending [list [[block] findNet $root_name]]
@@ -117,6 +125,8 @@ proc leaf_buffers {root_name} {
   return $found
 }
 
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_levels_up 2
 set macro_buffers 0
 foreach root [lsort -unique [lmap entry $macro_clocks {lindex $entry 1}]] {
   set leaves [leaf_buffers $root]
@@ -140,8 +150,16 @@ foreach root [lsort -unique [lmap entry $macro_clocks {lindex $entry 1}]] {
       }
     }
     set feed [[$nearest findITerm A] getNet]
+    for {set level 0} {$level < $macro_clock_levels_up} {incr level} {
+      set parent {}
+      foreach candidate [$feed getITerms] {
+        if {[$candidate isOutputSignal]} { set parent [$candidate getInst] }
+      }
+      if {$parent eq {} || ![string match BUF* [[$parent getMaster] getName]]} break
+      set feed [[$parent findITerm A] getNet]
+    }
     set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]_[[$iterm getMTerm] getName]"
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $macro_clock_buffer] $name]
     set output [odb::dbNet_create [block] "${name}_net"]
     $output setSigType CLOCK
     set macro_box [[$iterm getInst] getBBox]
@@ -221,9 +239,40 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 global_connect
 
+# MACRO CLOCK ARRIVALS
+# Each macro clock pin's arrival against the flops of the nearest leaf net, late at SS and early at FF.
+proc arrival_ps {pin kind} {
+  return [get_property [get_pins $pin] $kind]
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+set register_late {}
+set register_early {}
+foreach cell [all_registers -clock clk -cells] {
+  set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  lappend register_late [arrival_ps [$clock_pin getName] arrival_max_rise]
+  lappend register_early [arrival_ps [$clock_pin getName] arrival_min_rise]
+}
+set register_late [lsort -real $register_late]
+set register_early [lsort -real $register_early]
+puts [format "Register clock pins: late %.1f ps median, early %.1f ps median" \
+  [lindex $register_late [expr {[llength $register_late] / 2}]] [lindex $register_early [expr {[llength $register_early] / 2}]]]
+foreach entry $macro_clocks {
+  set iterm [lindex $entry 0]
+  puts [format "Macro clock pin %s: late %.1f ps, early %.1f ps" [$iterm getName] \
+    [arrival_ps [$iterm getName] arrival_max_rise] [arrival_ps [$iterm getName] arrival_min_rise]]
+}
+
+# SCAN ORDER
+# The chains are stitched again by leaf net (flow/scan_order.tcl), and the listing that the checks read is
+# written here. The stitching stage's listing stays as scan_chains_stitch.txt.
+source flow/scan_order.tcl
+restitch_by_leaf $build/scan_chains.txt
+
 # PROPAGATED CLOCKS
 # The constraints are read again with the tree built, which puts the port delays on the mean register arrival.
-set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 report_clock_skew
@@ -231,13 +280,25 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
-# Both corners are loaded, so each check is repaired at the corner where it is worst. scan_en is released from
-# case analysis for the hold pass, so that every shift hop through SI is repaired whatever the library's
-# conditions on that pin. The shift hops take most of the hold buffers.
+# Both corners are loaded, so each check is repaired at the corner where it is worst.
+# Hold is repaired in two passes with margins from the hold lost between this stage's placement estimate and the
+# extracted wires of release 1.0 at FF (runs/analysis-1.rst, Timing on estimated wires): functional endpoints
+# first, with the scan inputs taken out by a hold false path, to 12 ps, which is the 99th percentile of the loss
+# from global route to detailed route (12.2 ps); the global route stage repairs the placement estimate's wider
+# tail (22.3 ps at the 99th percentile) on its own estimate. Then scan_en is released from case analysis, so that
+# every shift hop through SI is repaired whatever the library's conditions on that pin, to 9 ps, the 99th
+# percentile of the scan hops' placement-estimate loss (8.5 ps). Release 1.0 repaired both to 15 ps in one pass.
+set functional_hold_margin 12
+set scan_hold_margin 9
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -max_passes 10 -repair_tns 100
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SI"]
+puts "Scan inputs under a hold false path in the functional pass: [llength $scan_inputs]"
+set_false_path -hold -to $scan_inputs
+repair_timing -hold -hold_margin $functional_hold_margin -max_buffer_percent 20
+unset_path_exceptions -hold -to $scan_inputs
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -max_passes 5
 

@@ -8,10 +8,13 @@ link_design pavia_efe
 read_sdc constraints/func.sdc
 
 # CORE SIZE
-# The routed design must land at 54% utilization. Scan flops, SRAM and shift hold buffers, taps, the clock tree
-# and repair add about 25% to the synthesized cell area, so the core is sized for that.
+# The routed design must land at 54% utilization. Scan flops, hold buffers, taps, the clock tree and repair add
+# to the synthesized cell area, and the core is sized for that growth. Release 1.0 grew by 25%, 10,860 hold
+# buffers among it, and was routed at 54.9% in a core of 221.4 x 112.32 um. With the hold buffers cut at their
+# cause, the cells and taps at global route came to 1.227 times the synthesized area and 52.6% of that core
+# (run hold-2), so the growth is 1.23, which takes the core one step of eight rows lower at the same width.
 set target_utilization 0.54
-set growth 1.25
+set growth 1.23
 set aspect 2.0
 set margin 2.16
 

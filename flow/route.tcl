@@ -26,8 +26,11 @@ if {$::env(STEP) eq "global"} {
 
   # REPAIR ON ROUTED PARASITICS
   # The first routed run lost 38 ps of setup and 31 ps of hold between these estimates and the extracted wires.
-  # The setup margin covers that. A hold margin of 25 ps asked for over 10,000 buffers on functional paths, about
-  # 2 points of utilization, so hold keeps 10 ps here and the ECO stage repairs it on extracted wires.
+  # The setup margin covers that. Hold margins come from release 1.0's loss per endpoint at FF from this stage to
+  # detailed route (runs/analysis-1.rst, Hold loss by stage): 12 ps on functional endpoints, the 99th percentile
+  # (12.2 ps; release 1.0 kept 10 ps, its 97.4th), and 5 ps on scan hops, whose 99th percentile is 4.0 ps. The
+  # ECO stage repairs what is left on extracted wires. Functional endpoints go first with the scan inputs under
+  # a hold false path, then every endpoint with scan_en released from case analysis.
   # Routed slews of scan hops came out up to 38% above these estimates, so slew keeps a 25% margin here.
   estimate_parasitics -global_routing
   report_stage_timing
@@ -38,8 +41,13 @@ if {$::env(STEP) eq "global"} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 30 -max_passes 10 -repair_tns 100
+  set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SI"]
+  puts "Scan inputs under a hold false path in the functional pass: [llength $scan_inputs]"
+  set_false_path -hold -to $scan_inputs
+  repair_timing -hold -hold_margin 12 -max_buffer_percent 10
+  unset_path_exceptions -hold -to $scan_inputs
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
   set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
   detailed_placement

@@ -130,7 +130,8 @@ proc pin_location {name} {
   return [list $x $y]
 }
 
-set listing [open $build/scan_chains.txt w]
+# The clock tree stage stitches the chains again by leaf net and writes the listing that the checks read.
+set listing [open $build/scan_chains_stitch.txt w]
 puts $listing "# chain position instance inverted (1: holds the complement of the bit shifted in at scan_in)"
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set order [lindex $chains $chain]

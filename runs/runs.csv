@@ -30,3 +30,7 @@ eco-8,5e4897a,planted ECO case on the signoff-4 database (routed in the first pa
 signoff-5,5e4897a,clean-checkout make signoff at aa1a490 (SIGNOFF PASS; netlist and DEF equal signoff-4),24.8,0.0,9.4,0,0,-
 release-1.0.1,5e4897a,signoff-5 database with --release (SIGNOFF PASS) and every view read back,24.8,0.0,9.4,0,0,-
 analysis-1,5e4897a,measurements on the signoff-4 database for release 1.1,24.8,0.0,9.4,-,-,-
+hold-1,5e4897a,global route from the release 1.0.1 stitched database: BUFx12f macro clock buffers, scan order by leaf net, split hold margins (6330 hold cells),50.6,0.0,5.2,0,-,13224
+hold-2,5e4897a,global route as hold-1 with the macro clock fed one level up (4282 hold cells; utilization 52.6%),49.8,0.0,5.6,0,-,13073
+hold-3,5e4897a,synthesis to global route with the core one step lower (221.4 x 110.16 um) and hold-2's settings (4943 hold cells),71.1,0.0,5.3,0,-,13093
+hold-4,5e4897a,clock tree and global route on the hold-3 stitched database with the macro clock fed two levels up (3631 hold cells),39.5,0.0,5.0,0,-,12997
