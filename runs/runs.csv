@@ -34,3 +34,5 @@ hold-1,5e4897a,global route from the release 1.0.1 stitched database: BUFx12f ma
 hold-2,5e4897a,global route as hold-1 with the macro clock fed one level up (4282 hold cells; utilization 52.6%),49.8,0.0,5.6,0,-,13073
 hold-3,5e4897a,synthesis to global route with the core one step lower (221.4 x 110.16 um) and hold-2's settings (4943 hold cells),71.1,0.0,5.3,0,-,13093
 hold-4,5e4897a,clock tree and global route on the hold-3 stitched database with the macro clock fed two levels up (3631 hold cells),39.5,0.0,5.0,0,-,12997
+signoff-6,5e4897a,clean-checkout make signoff at 8f4553e (SIGNOFF PASS; 3804 hold cells against 10860),74.6,0.0,9.9,0,0,12927.5
+release-1.1,5e4897a,signoff-6 database with --release (SIGNOFF PASS) and every view read back (Liberty early clock-to-output a listed miss),74.6,0.0,9.9,0,0,12927.5
