@@ -98,6 +98,10 @@ puts [format "Gate delay buffers %d, register arrivals at SS: %.1f to %.1f ps, m
 # up 22 to 42 ps before it, the trapping-set macro 115 ps (hold-4). At global route the hold buffers with an SRAM
 # input among their ends went from 2,331 (release 1.0.1) to 1,840 (hold-1) and 828 (hold-2), and on the smaller
 # core from 1,298 (hold-3, one level up) to 624 (hold-4), where the worst SRAM write kept +204 ps of setup.
+# Release 1.1 (run signoff-6) fed them two levels up and kept 1,298 functional hold cells at SRAM inputs. Three
+# levels up (hold-5: macros 37 to 71 ps before the median register at SS) left 157 cells with an SRAM end and 2,604
+# functional ones after detailed route and the ECO stage, with +57.5 ps of routed setup; that setting is not yet
+# signed off.
 proc leaf_buffers {root_name} {
   set found {}
   set pending [list [[block] findNet $root_name]]
@@ -126,7 +130,7 @@ proc leaf_buffers {root_name} {
 }
 
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-set macro_clock_levels_up 2
+set macro_clock_levels_up 3
 set macro_buffers 0
 foreach root [lsort -unique [lmap entry $macro_clocks {lindex $entry 1}]] {
   set leaves [leaf_buffers $root]

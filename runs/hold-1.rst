@@ -1,4 +1,4 @@
-Hold 1 to 4: hold buffers cut at their cause, judged at global route
+Hold 1 to 5: hold buffers cut at their cause, judged at global route
 =====================================================================
 
 Release 1.0 holds 10,860 hold buffers (``runs/analysis-1.rst``). Its measurements named three causes, and these
@@ -57,6 +57,7 @@ have no SPEF. "SRAM end" counts cells with at least one SRAM data input among th
    hold-2                          5_1_grt    203          0          4,079     4,282   312.2       828
    hold-3 (smaller core)           5_1_grt    226          0          4,717     4,943   360.3       1,298
    hold-4 (smaller core)           5_1_grt    221          0          3,410     3,631   264.7       624
+   hold-5 (release 1.1's flow)     5_1_grt    224          0          2,512     2,736   199.5       156
    ==============================  =========  ===========  =========  ========  ======  ==========  =====
 
 The repair's own lines undercount what the global route stage's database gains:
@@ -87,6 +88,7 @@ hold-1                         +50.6 ps     +5.2 ps     0         53.18%
 hold-2                         +49.8 ps     +5.6 ps     0         52.57%
 hold-3                         +71.1 ps     +5.3 ps     0         53.68%
 hold-4                         +39.5 ps     +5.0 ps     0         53.29%
+hold-5                         +42.2 ps     +6.3 ps     0         53.02%
 =============================  ===========  ==========  ========  ===========
 
 hold-4's worst setup path is ``cap_tready`` into the enable of clock gate ``_93310_``, whose ``CLK`` arrives at
@@ -119,3 +121,25 @@ their database names, of which OpenSTA found only those without brackets, and sc
 order by 1e12, so that any later leaf was refused at once; it gave 4,760 hold buffers at that stage and hops up to
 196 um. The scripts now take the ``SI`` pins from OpenSTA's own cell query and the arrivals in the constraints'
 unit.
+
+Hold-5, after release 1.1
+-------------------------
+
+Release 1.1 (run signoff-6, ``runs/release-1.1.rst``) left the functional-only class at 3,506 cells, 58% of release
+1.0's, 1,298 of them at SRAM inputs. Its own global route equalled hold-4's exactly (3,631 hold cells), and its
+sign-off setup was +74.6 ps at SS, so the port path that hold-4 showed at +39.5 ps on the stage's estimate is not
+binding at sign-off. Run hold-5 repeats the clock tree and global route stages on release 1.1's stitched database
+(commit ``8f4553e``, 6 threads) with the macro clock fed three levels above the leaf buffer. The macro pins then
+arrived 37 to 71 ps before the median register at SS (395.9 ps), the trapping-set macro 167 ps before it; the
+clock tree stage inserted 2,316 functional and 221 scan hold buffers, and at global route the functional class
+held 2,512 cells, 156 of them with an SRAM end. The worst SRAM write kept +204.2 ps of setup and the worst SRAM
+input hold +12.1 ps; the worst path overall is the same port path into ``_93310_/ENA`` at +42.2 ps. Runtimes:
+clock tree stage 243 s, global route 392 s.
+
+Hold-5 was then routed in detail and through the ECO stage with release 1.1's scripts (8 threads): detailed route
+2,578 s with no marker left, routed setup +57.7 ps and hold +5.3 ps on the extracted wires at both corners, 13 pins
+over the slew limit; the ECO stage added 170 hold buffers and routed clean in its first pass (1,429 s), ending at
++57.5 ps setup and +9.9 ps hold on its own extraction. Counted after the ECO stage with the same classification
+(no timing): 302 scan only, 0 both, 2,604 functional only (189.8 um2, 43.3% of release 1.0's 6,017), 2,906 in all
+(211.8 um2, 26.8% of 10,860), 157 with an SRAM end. Hold-5 was not run through the final stage or sign-off, so
+its figures are the flow's own; ``flow/cts.tcl`` now feeds the macro clock three levels up for the next release.

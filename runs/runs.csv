@@ -36,3 +36,4 @@ hold-3,5e4897a,synthesis to global route with the core one step lower (221.4 x 1
 hold-4,5e4897a,clock tree and global route on the hold-3 stitched database with the macro clock fed two levels up (3631 hold cells),39.5,0.0,5.0,0,-,12997
 signoff-6,5e4897a,clean-checkout make signoff at 8f4553e (SIGNOFF PASS; 3804 hold cells against 10860),74.6,0.0,9.9,0,0,12927.5
 release-1.1,5e4897a,signoff-6 database with --release (SIGNOFF PASS) and every view read back (Liberty early clock-to-output a listed miss),74.6,0.0,9.9,0,0,12927.5
+hold-5,5e4897a,release 1.1 stitched database with the macro clock fed three levels up; routed and ECO (2906 hold cells; not signed off),57.5,0.0,9.9,0,0,-

@@ -89,7 +89,11 @@ Open:
   it: 1,298 cells at SRAM inputs, whose typical-only views ask for 50 ps of hold at every corner; 1,934 on paths
   between flops, mostly between gated branches and the ungated tree, which part at the clock port and get no CRPR
   credit, and into the decision columns, which the tree builder's delay buffers leave up to 70 ps late; 262 from
-  the load stream's input ports. Neither the tree's shape nor the branch balance was changed.
+  the load stream's input ports. Neither the tree's shape nor the branch balance was changed. Run hold-5 fed the
+  SRAM clocks three levels above the leaf buffer (`runs/hold-1.rst`): after detailed route and the ECO stage it had
+  2,604 functional-only hold cells (43.3%) and 2,906 in all, with +57.5 ps of routed setup, but it was not signed
+  off. `flow/cts.tcl` on main holds that setting since the commit after release 1.1, so main's flow differs from
+  release 1.1's (`8f4553e`) in that one line, and its figures are not release figures.
 - The Liberty read-back fails on the models' early clock-to-output, and stays failing: `write_timing_model` keeps
   only the late arc of each output, so the model's early arrival at `res_tvalid` is 162.5 ps later than the
   block's at SS in release 1.1 (143.5 ps in release 1.0.1), and four outputs are over the 50 ps tolerance. Setup,
