@@ -234,21 +234,23 @@ shows the fix; the bench runs are listed in the testbench section of the README.
      - Margins come from release 1.0's measured loss per endpoint at FF (12 ps functional, the 99th percentile from
        global route to detailed route; 9 and 5 ps on scan hops), and are judged on release 1.1's routed and ECO'd
        database against sign-off.
-     - release 1.1 (run signoff-6): ECO hold buffers and sign-off hold at every corner in both modes
+     - releases 1.1 and 1.1.1 (runs signoff-6 and signoff-7): ECO hold buffers and sign-off hold at every corner
+       in both modes
    * - 33
      - A hold-cell target counted in one total can be met by moving cells between classes or by swapping buffers
        for delay cells.
      - minor
      - The target is counted as cells and as area, by class (scan hop only, scan and functional, functional only),
        by the committed counting script of release 1.0.1, with delay cells counted as hold cells.
-     - ``make hold-cells`` on release 1.1 against release 1.0 (``runs/release-1.1.rst``)
+     - ``make hold-cells`` on releases 1.1 and 1.1.1 against release 1.0 (``runs/release-1.1.rst``,
+       ``runs/release-1.1.1.rst``)
    * - 34
      - The SRAM clock pins hung on a ``BUFx4`` each at the leaf level, 28 to 65 ps after the mean flop at SS, while
        the SRAM views ask for 50 ps of hold on every input: 4,476 hold buffers stood in front of SRAM inputs.
      - serious
      - The macro clock buffer is a ``BUFx12f`` fed above the leaf level, so the SRAMs are clocked before their flops.
-       Write setup at global route kept +141.7 ps (run hold-3).
-     - runs hold-1 to hold-3 and release 1.1 (run signoff-6)
+       Write setup at global route kept +141.7 ps (run hold-3). Release 1.1.1 feeds it three levels up.
+     - runs hold-1 to hold-3 and hold-5, releases 1.1 and 1.1.1 (runs signoff-6 and signoff-7)
 
 Checked and found sound in the first review: each macro port does at most one access a cycle; layer L+1 reads each
 column one cycle after layer L writes it; the value and sign memory address separation; message and saturation

@@ -8,9 +8,10 @@ arithmetic in the specification.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/`` from the routed database. Release 1.1 takes them from
-the database of run signoff-6 (commit ``8f4553e``). Release 1.0.1 took them from run signoff-5, whose layout equals
-that of release 1.0 (run signoff-4); it stays buildable from commit ``aa1a490``.
+``make handoff`` writes the views into ``build/handoff/`` from the routed database. Release 1.1.1 takes them from
+the database of run signoff-7 (commit ``d708abd``), release 1.1 from run signoff-6 (commit ``8f4553e``). Release
+1.0.1 took them from run signoff-5, whose layout equals that of release 1.0 (run signoff-4); it stays buildable
+from commit ``aa1a490``.
 
 =========================  ===================================================================================
 file                       contents
@@ -42,16 +43,17 @@ Every port delay counts from the clock arrival at one register of the block, whi
 ``-reference_pin``. That register is the one nearest the mean arrival of its clock's registers at all three corners,
 so the port budgets of the interface specification hold at every corner without change. A delay resolved to a number
 at one corner would be wrong at the other by the difference in insertion delay, about 190 ps on ``clk``. The
-reference registers of ``func.sdc`` in release 1.1 and their arrivals (late, early) are:
+reference registers of ``func.sdc`` in release 1.1.1 and their arrivals (late, early) are:
 
 =========  ==================================================  ===================  ===================
 clock      reference register                                  SS                   FF
 =========  ==================================================  ===================  ===================
-``clk``    ``u_loader.g_lane[9].entry[0][4]$_DFFE_PP_``        380.3 ps, 325.0 ps   229.5 ps, 199.1 ps
-``pclk``   ``u_regs.weight_bias[0]$_SDFFE_PP0P_``              158.7 ps, 135.9 ps   96.8 ps, 83.6 ps
+``clk``    ``u_loader.g_lane[26].entry[1][0]$_DFFE_PP_``       383.9 ps, 328.4 ps   232.0 ps, 201.2 ps
+``pclk``   ``u_regs.weight_bias[0]$_SDFFE_PP0P_``              165.6 ps, 142.3 ps   101.2 ps, 87.6 ps
 =========  ==================================================  ===================  ===================
 
-(Release 1.0.1: ``u_loader.g_lane[30].entry[2][3]$_DFFE_PP_`` at 398.9 ps and 242.8 ps late, and
+(Release 1.1: ``u_loader.g_lane[9].entry[0][4]$_DFFE_PP_`` at 380.3 ps and 229.5 ps late, and
+``u_regs.weight_bias[0]$_SDFFE_PP0P_`` at 158.7 ps and 96.8 ps late. Release 1.0.1: ``u_loader.g_lane[30].entry[2][3]$_DFFE_PP_`` at 398.9 ps and 242.8 ps late, and
 ``u_regs.set_first[1]$_SDFFE_PP0P_`` at 141.0 ps and 82.9 ps late.)
 
 Use ``func.sdc`` and ``shift.sdc`` to time the block's netlist with its SPEF, alone or inside a flat timing run of
@@ -80,7 +82,7 @@ The block abuts the capture hub on its south edge. The three streams leave the s
 The APB port, resets, clocks and scan sit on the west edge. The hub's own flops must be within the 450 ps port
 budget of the pins, so the hub is expected to register every stream signal next to the abutment.
 
-The block is 225.72 um wide and 114.48 um high (release 1.1; release 1.0 was 116.64 um high, with the same width,
+The block is 225.72 um wide and 114.48 um high (releases 1.1 and 1.1.1; release 1.0 was 116.64 um high, with the same width,
 pin order and connection points). The 16 engines stand side by side along the hub, each with its
 south edge on the hub, so a row of them is about 3.6 mm long. No engine may be mirrored about the vertical axis,
 which would reverse the bit order of its south buses against the hub's. The supply connection points below are in block coordinates and move with the block.
@@ -90,19 +92,20 @@ Clocks and resets
 
 ``clk`` is the core clock at 1.0 GHz and ``pclk`` the APB clock at 100 MHz. They are asynchronous, and the block
 synchronizes every crossing itself. The insertion delay from each clock pin to the block's registers in the final
-database (late arrivals at SS, early ones at FF, run signoff-6, from ``build/flow/reports/clock_6_final.txt``) is:
+database (late arrivals at SS, early ones at FF, run signoff-7, from ``build/flow/reports/clock_6_final.txt``) is:
 
 =========================  ==========================  ==========================
 clock, registers           SS, late (mean, range)      FF, early (mean, range)
 =========================  ==========================  ==========================
-``clk``, all with SRAMs    380 ps, 251 to 435 ps       199 ps, 147 to 228 ps
-``clk``, SRAM clock pins   346 ps, 251 to 368 ps       189 ps, 147 to 203 ps
-``clk``, stream ports      376 ps out, 357 ps in       198 ps out, 188 ps in
-``pclk``, all              162 ps, 117 to 183 ps       85 ps, 62 to 102 ps
+``clk``, all with SRAMs    384 ps, 206 to 442 ps       201 ps, 123 to 232 ps
+``clk``, SRAM clock pins   321 ps, 206 to 342 ps       178 ps, 123 to 194 ps
+``clk``, stream ports      376 ps out, 363 ps in       197 ps out, 191 ps in
+``pclk``, all              168 ps, 124 to 189 ps       89 ps, 66 to 106 ps
 =========================  ==========================  ==========================
 
 The SRAM clock pins are clocked before the flops, the trapping-set macro first, so that their 50 ps input hold
-needs fewer hold buffers. Release 1.0 clocked the ``clk`` registers at 399 ps (365 to 476 ps) late at SS and 211 ps
+needs fewer hold buffers. Release 1.1 clocked the ``clk`` registers at 380 ps (251 to 435 ps) late at SS, the SRAM
+clock pins at 346 ps. Release 1.0 clocked the ``clk`` registers at 399 ps (365 to 476 ps) late at SS and 211 ps
 (188 to 261 ps) early at FF, and ``pclk`` at 141 ps and 72 ps.
 
 Each reset enters each domain through its own synchronizer, whose last stage resets the logic:
@@ -164,8 +167,8 @@ VDD    10.76, 53.96, 97.16, 140.36, 183.56          14.4, 57.6, 100.8
 VSS    29.16, 72.36, 115.56, 158.76, 201.96         14.4, 57.6, 100.8
 =====  ==========================================  ===================
 
-Static drop inside the block is held to 2.5% of each rail when fed from these points. Run signoff-6 gives 1.39% on
-VDD and 1.89% on VSS at 71.5 mW (TT, the sustained workload's activity), and the chip's share of the drop comes on
+Static drop inside the block is held to 2.5% of each rail when fed from these points. Run signoff-7 gives 1.39% on
+VDD and 1.92% on VSS at 71.4 mW (TT, the sustained workload's activity), and the chip's share of the drop comes on
 top of it. The estimate counts at least 3 mW for each two-port register file and 2 mW for the
 single-port RAM. Their Liberty views give 5.5 and 2.8 mW at the workload's activity (run signoff-2), so no power is added.
 
@@ -175,9 +178,9 @@ Known limits
 * The SRAMs have typical timing and power views only, so paths through them are estimates at SS and FF, and their
   power is what Liberty states.
 * The timing models give each output one clock-to-output arc per edge, the late one, so their early arrival at an
-  output can be later than the block's own. The read-back of release 1.1 found up to 162.5 ps at SS on ``res_tvalid``
-  (460.0 ps in the netlist against 622.4 ps in the model), and more than 50 ps on ``cap_tvalid``, ``apb_pready``
-  and ``load_tready`` (release 1.0.1: up to 143.5 ps). Hold at the logic that receives these outputs must be checked on the netlist with its SPEF.
+  output can be later than the block's own. The read-back of release 1.1.1 found up to 166.3 ps at SS on ``res_tvalid``
+  (466.9 ps in the netlist against 633.3 ps in the model), and more than 50 ps on ``cap_tvalid``, ``apb_pready``
+  and ``load_tready`` (release 1.1: up to 162.5 ps; release 1.0.1: up to 143.5 ps). Hold at the logic that receives these outputs must be checked on the netlist with its SPEF.
 * The timing models list VDD and VSS as plain input pins, not as supply pins.
 * The code has codewords of weight 4, as the specification states, so a frame can stop on a zero syndrome with
   errors. Such a frame fails and is reported like any other.

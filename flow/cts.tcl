@@ -92,16 +92,16 @@ puts [format "Gate delay buffers %d, register arrivals at SS: %.1f to %.1f ps, m
 # so that the macro is clocked with the flops it talks to. A BUFx4 there drove the pin's 25 fF with 105 ps of
 # slew at SS and clocked the macros 28 to 65 ps after the mean flop, which took 4,476 hold buffers in front of
 # their inputs (runs/analysis-1.rst, Where the spread comes from), since the macros' views ask for 50 ps of hold
-# on every input. The buffer is therefore a BUFx12f, and it is fed two levels above the leaf buffer's input, so
-# that the macros are clocked before their flops. On the placement estimate the leaf buffer's feed clocked them
+# on every input. The buffer is therefore a BUFx12f, and it is fed three levels above the leaf buffer's input,
+# so that the macros are clocked before their flops. On the placement estimate the leaf buffer's feed clocked them
 # 0 to 33 ps after the median flop at SS (run hold-1), one level up 5 to 36 ps before it (hold-2), and two levels
 # up 22 to 42 ps before it, the trapping-set macro 115 ps (hold-4). At global route the hold buffers with an SRAM
 # input among their ends went from 2,331 (release 1.0.1) to 1,840 (hold-1) and 828 (hold-2), and on the smaller
 # core from 1,298 (hold-3, one level up) to 624 (hold-4), where the worst SRAM write kept +204 ps of setup.
 # Release 1.1 (run signoff-6) fed them two levels up and kept 1,298 functional hold cells at SRAM inputs. Three
 # levels up (hold-5: macros 37 to 71 ps before the median register at SS) left 157 cells with an SRAM end and 2,604
-# functional ones after detailed route and the ECO stage, with +57.5 ps of routed setup; that setting is not yet
-# signed off.
+# functional ones after detailed route and the ECO stage, with +57.5 ps of routed setup; release 1.1.1 (run
+# signoff-7) signed that setting off with +78.7 ps of setup and 493 functional hold cells at SRAM inputs.
 proc leaf_buffers {root_name} {
   set found {}
   set pending [list [[block] findNet $root_name]]

@@ -143,3 +143,8 @@ over the slew limit; the ECO stage added 170 hold buffers and routed clean in it
 (no timing): 302 scan only, 0 both, 2,604 functional only (189.8 um2, 43.3% of release 1.0's 6,017), 2,906 in all
 (211.8 um2, 26.8% of 10,860), 157 with an SRAM end. Hold-5 was not run through the final stage or sign-off, so
 its figures are the flow's own; ``flow/cts.tcl`` now feeds the macro clock three levels up for the next release.
+
+Release 1.1.1 (run signoff-7, ``runs/release-1.1.1.rst``) built hold-5's setting from a fresh clone of commit
+``d708abd`` at 8 threads. Its stitched database equals release 1.1's, and its clock tree, global route, detailed
+route and ECO stages gave hold-5's counts and slacks exactly; through the final stage and sign-off it kept
+2,604 functional-only hold cells (43.3%) with +78.7 ps setup and +3.3 ps hold at sign-off.

@@ -8,6 +8,9 @@ and the core is one step of eight rows lower. The RTL (frozen at ``5e4897a``), t
 every limit are those of release 1.0. The changes were judged at global route in runs hold-1 to hold-4
 (``runs/hold-1.rst``), and this run is their one detailed route.
 
+Release 1.1 missed the functional-only hold-cell target. Release 1.1.1 (run signoff-7, ``runs/release-1.1.1.rst``)
+is the next attempt, with the macro clock fed one level higher, and meets it.
+
 Every command below ran in one fresh clone of commit ``8f4553e``, whose build folder was an empty folder, starting
 about 1 h 35 min into the session. The first ran alone; the others ran in three groups side by side, as listed::
 
@@ -155,18 +158,22 @@ Cells
 -----
 
 The 63,267 routed cells by the name that each stage gives its cells (taps, fill and macros not counted), counted
-as in the specification's Size section:
+by ``make cell-kinds`` (``scripts/analysis/cell_kinds.tcl``), which was written and run on these databases after
+this release:
 
 ==================================  ===========  ===========
 cells                               release 1.0  release 1.1
 ==================================  ===========  ===========
-logic from synthesis and scan       54,634       54,586
+logic from synthesis and scan       53,859       53,859
 hold buffers                        10,860       3,804
-repair buffers (placement to ECO)   2,870        1,891
-clock tree buffers and loads        2,326        2,357
+repair buffers (placement to ECO)   3,078        2,050
+clock tree buffers and loads        2,363        2,395
 port and scan enable buffers        632          629
+tie cells                           530          530
 ==================================  ===========  ===========
 
+The table first given here came from a script that was not committed and put the tie cells, the repair stage's
+``load_slew`` buffers and the tree's ``delaybuf`` cells under logic (54,634 and 54,586); the totals were right.
 Long-wire repair buffers (``wire*``) fell from 876 to 124, since the scan hops are now short.
 
 Floorplan and supply

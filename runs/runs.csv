@@ -37,3 +37,5 @@ hold-4,5e4897a,clock tree and global route on the hold-3 stitched database with 
 signoff-6,5e4897a,clean-checkout make signoff at 8f4553e (SIGNOFF PASS; 3804 hold cells against 10860),74.6,0.0,9.9,0,0,12927.5
 release-1.1,5e4897a,signoff-6 database with --release (SIGNOFF PASS) and every view read back (Liberty early clock-to-output a listed miss),74.6,0.0,9.9,0,0,12927.5
 hold-5,5e4897a,release 1.1 stitched database with the macro clock fed three levels up; routed and ECO (2906 hold cells; not signed off),57.5,0.0,9.9,0,0,-
+signoff-7,5e4897a,clean-checkout make signoff at d708abd (SIGNOFF PASS; 2906 hold cells against 10860),78.7,0.0,3.3,0,0,12860.3
+release-1.1.1,5e4897a,signoff-7 database with --release (SIGNOFF PASS) and every view read back (Liberty early clock-to-output a listed miss),78.7,0.0,3.3,0,0,12860.3

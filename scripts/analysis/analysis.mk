@@ -9,13 +9,14 @@ CLOCK_DIR := $(ANALYSIS_DIR)/clock
 PARASITICS_DIR := $(ANALYSIS_DIR)/parasitics
 
 include scripts/analysis/hold_cells.mk
+include scripts/analysis/cell_kinds.mk
 
 .PHONY: analysis analysis-bad analysis-clock analysis-parasitics
 
-analysis: analysis-clock analysis-parasitics hold-cells
+analysis: analysis-clock analysis-parasitics hold-cells cell-kinds
 
-# Only the hold-cell count has bad inputs of its own.
-analysis-bad: hold-cells-bad
+# Only the two cell counts have bad inputs of their own.
+analysis-bad: hold-cells-bad cell-kinds-bad
 
 # Under -j the three groups still run one after another.
 ifneq ($(filter analysis,$(MAKECMDGOALS)),)

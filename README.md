@@ -7,48 +7,51 @@ offset min-sum decoder decodes each frame, and each failing frame adds its likel
 accumulator and is reported as a 64-bit record and a 2,048-bit error pattern. The block is hardened flat on
 ASAP7 as `pavia_efe`, with a 1.0 GHz core clock at SS, 0.63 V, 100 C, ten SRAM macros and an APB register port.
 
-![floorplan of release 1.1](runs/release-1.1.png)
+![floorplan of release 1.1.1](runs/release-1.1.1.png)
 
-The picture is the floorplan of release 1.1, drawn without wires by `make picture` from the final database: the
+The picture is the floorplan of release 1.1.1, drawn without wires by `make picture` from the final database: the
 ten SRAMs along the north edge (the set table `u_tset` in the south-east), the 32 lane register bands under them,
 the units' regions and the pin edges. The units of logic cells without a hierarchical name are inferred from their
 neighbours.
 
-**Status: release 1.1, signed off, with one target missed.** Release 1.1 is the layout of run signoff-6, made by
-`make signoff` in a fresh clone of commit `8f4553e` from an empty build folder: SIGNOFF PASS with nothing pending,
+**Status: release 1.1.1, signed off, every target met.** Release 1.1.1 is the layout of run signoff-7, made by
+`make signoff` in a fresh clone of commit `d708abd` from an empty build folder: SIGNOFF PASS with nothing pending,
 and `signoff run --release` PASS. The same clone ran the project's checks, the hand-off views and their read-back
-(`runs/release-1.1.rst`). It cuts the hold buffers of release 1.0 at their cause: 3,804 hold buffers (277.3 um2)
-against 10,860 (791.7 um2), 35% as cells and as area. The scan classes fell to under 9%, but the functional-only
-class is 58% of release 1.0's, above the half that was aimed at (Open, below). Routed figures below are from run
-signoff-6 unless a row names another run; bench figures are from commit `c804530`.
+(`runs/release-1.1.1.rst`). It cuts the hold buffers of release 1.0 at their cause: 2,906 hold buffers (211.9 um2)
+against 10,860 (791.7 um2), 26.8% as cells and as area, and each class at most half of release 1.0's (functional
+only 43.3%). Release 1.1 (commit `8f4553e`, run signoff-6) met the total but not the functional-only class (58.3%).
+Main differs from commit `d708abd` only in documents, comments of `flow/cts.tcl` and the cell-kind count
+(`make cell-kinds`), which the flow does not run. Routed figures below are from run signoff-7 unless a row names
+another run; bench figures are from commit `c804530`.
 
 | release | commit | run | what it is |
 |---|---|---|---|
 | 1.0 | `3daa386` | signoff-4 | first signed-off layout |
 | 1.0.1 | `aa1a490` | signoff-5 | release 1.0's layout with hand-off constraints that load without the sign-off install; buildable from its commit |
-| 1.1 | `8f4553e` | signoff-6 | hold buffers cut at their cause, core one step of eight rows lower |
+| 1.1 | `8f4553e` | signoff-6 | hold buffers cut at their cause, core one step of eight rows lower; functional-only hold class missed |
+| 1.1.1 | `d708abd` | signoff-7 | release 1.1 with the SRAM clock fed one tree level higher; every hold class at most half of release 1.0's |
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +74.6 ps SS, +212.0 ps TT, +286.7 ps FF; TNS 0 | signoff-6 |
-| core clock hold | 10 ps uncertainty | +23.2 ps SS, +16.7 ps TT, +9.9 ps FF; shift mode the same | signoff-6 |
-| APB clock | 100 MHz, asynchronous, 300 ps uncertainty | no miss on pclk paths | signoff-6 |
+| core clock setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +78.7 ps SS, +223.3 ps TT, +291.6 ps FF; TNS 0 | signoff-7 |
+| core clock hold | 10 ps uncertainty | +7.3 ps SS, +6.1 ps TT, +3.3 ps FF; shift mode the same | signoff-7 |
+| APB clock | 100 MHz, asynchronous, 300 ps uncertainty | no miss on pclk paths | signoff-7 |
 | layer time | at most 74 cycles | 71 cycles (`bench_layer_cycles`) | bench, workload run |
 | frame time | max(ceil(2048/G), 296 I + 80) | 0 cycles over (`bench_frame_excess_cycles`) | bench, workload run |
-| bit-exact results | records, beats, counters, accumulator equal the model | all 10 bench runs pass on the RTL, the synthesized and the final netlist | signoff-6 bench, gatesim |
-| SLVT share | at most 32% of cells | 0.16% of 63,267 | `make check-slvt`, signoff-6 |
-| utilization | 54% routed | 53.35% | `make check-outline`, signoff-6 |
-| outline | about 2:1, long edge south; die at most 26,800 um2 | core 221.4 x 110.16 um (2.01), die 25,840 um2 | `make check-outline`, signoff-6 |
-| pins | south streams in hub order, APB, clocks, resets and scan west | pass | `make check-pins`, signoff-6 |
-| bit slices | every scripted lane register in its band | pass, 7,866 registers | `make check-slices`, signoff-6 |
-| routing layers | signals on M1 to M7 | no router, DRC or LVS marker | signoff-6 |
-| static IR drop | 2.5% per rail | VDD 1.39%, VSS 1.89% at 71.5 mW (TT, workload) | signoff-6 |
-| placed cells | about 50,000 (ceiling 100,000) | 63,267 routed with 3,804 hold buffers, 58,043 synthesized, G = 3 (specification, Size) | signoff-6 |
-| hold buffers (release 1.1) | at most half of release 1.0's by class, as cells and area | scan only 297 (8.7%), both 1 (0.1%), functional only 3,506 (58.3%), total 3,804 (35.0%) | `make hold-cells`, signoff-6 |
-| clock tree | port skew within 50 ps | port skew 40.9 ps SS; clk skew over the flops 103.0 ps | signoff-6 |
-| clock slew | 60 ps at TT | 54.7 ps | signoff-6 |
-| data slew | 320 ps | 300.5 ps at SS | signoff-6 |
-| TT power | report against release 1.0 | 71.51 mW (clock 5.97, internal 62.82, switching 7.31, leakage 1.38), release 1.0 72.83 mW | signoff-6, signoff-4 |
+| bit-exact results | records, beats, counters, accumulator equal the model | all 10 bench runs pass on the RTL, the synthesized and the final netlist | signoff-7 bench, gatesim |
+| SLVT share | at most 32% of cells | 0.16% of 62,362 | `make check-slvt`, signoff-7 |
+| utilization | 54% routed | 53.07% | `make check-outline`, signoff-7 |
+| outline | about 2:1, long edge south; die at most 26,800 um2 | core 221.4 x 110.16 um (2.01), die 25,840 um2 | `make check-outline`, signoff-7 |
+| pins | south streams in hub order, APB, clocks, resets and scan west | pass | `make check-pins`, signoff-7 |
+| bit slices | every scripted lane register in its band | pass, 7,866 registers | `make check-slices`, signoff-7 |
+| routing layers | signals on M1 to M7 | no router, DRC or LVS marker | signoff-7 |
+| static IR drop | 2.5% per rail | VDD 1.39%, VSS 1.92% at 71.4 mW (TT, workload) | signoff-7 |
+| placed cells | about 50,000 (ceiling 100,000) | 62,362 routed with 2,906 hold buffers, 58,043 synthesized, G = 3 (specification, Size) | signoff-7 |
+| hold buffers (issue of release 1.1) | at most half of release 1.0's by class, as cells and area | scan only 302 (8.9%), both 0, functional only 2,604 (43.3%), total 2,906 (26.8%) | `make hold-cells`, signoff-7 |
+| clock tree | port skew within 50 ps | port skew 40.5 ps SS; clk skew over the flops 108.4 ps | signoff-7 |
+| clock slew | 60 ps at TT | 52.5 ps | signoff-7 |
+| data slew | 320 ps | 288.3 ps at SS | signoff-7 |
+| TT power | report against release 1.0 | 71.36 mW (clock 5.97, internal 62.72, switching 7.27, leakage 1.38), release 1.0 72.83 mW | signoff-7, signoff-4 |
 
 ## What is closed and what is open
 
@@ -64,13 +67,14 @@ Closed:
   again by clock leaf net after the clock tree), clock trees, global and detailed routing, the scripted ECO stage,
   fill, GDS and hand-off views.
 - The project's own checks (`make checks`): SLVT share, outline and utilization, pins, slices, the four-state reset
-  simulation and the scan shift simulation, each seen to fail on its bad inputs (`make checks-bad`, signoff-6).
-- SIGNOFF PASS from a clean checkout for releases 1.0 (signoff-4), 1.0.1 (signoff-5) and 1.1 (signoff-6).
+  simulation and the scan shift simulation, each seen to fail on its bad inputs (`make checks-bad`, release 1.1.1).
+- SIGNOFF PASS from a clean checkout for releases 1.0 (signoff-4), 1.0.1 (signoff-5), 1.1 (signoff-6) and 1.1.1
+  (signoff-7).
 - Hand-off views written from the final database (`make handoff`) and read back by tools (`make readback`): the LEF
   in OpenROAD against the routed database, the GDS in KLayout, the netlist's ports against the LEF and Liberty, each
   corner's Liberty in OpenSTA against the netlist with its SPEF, and the written constraints in OpenSTA without the
   sign-off install at SS and FF against the source modes (`make readback-sdc`). Every read-back fails on its bad
-  inputs (`make readback-bad`, 26 cases, release 1.1).
+  inputs (`make readback-bad`, 26 cases, release 1.1.1).
 - The ECO stage's detailed route recovers from a lost pin access point (DRT-1231) by rerouting the nets around the
   pin in up to three passes, and fails on markers left after the whole-block route (`flow/eco_route.tcl`, run eco-8).
 - Measurements on the release 1.0 database (`runs/analysis-1.rst`, `make analysis`), which named the causes of the
@@ -80,30 +84,23 @@ Closed:
   (`flow/scan_order.tcl`); hold repaired in a functional and a scan pass with margins from the measured loss; the
   core one step of eight rows lower, since the block would otherwise have routed under 53% (runs hold-1 to hold-4,
   `runs/hold-1.rst`). Setup at SS went from +24.8 to +74.6 ps and wire length fell by 23%.
+- Release 1.1.1 (`runs/release-1.1.1.rst`): the SRAM clock pins fed three levels above the leaf buffer (run
+  hold-5), which brings the functional-only hold cells to 2,604 (43.3% of release 1.0's) and the hold cells in all
+  to 2,906 (26.8%), with +78.7 ps of setup at SS and +3.3 ps of hold at FF. The routed cells by kind are counted by
+  `make cell-kinds` (its bad inputs by `make cell-kinds-bad`), which corrects the table first given for release 1.1.
 
 Open:
 
-- The hold-buffer target of release 1.1 is met in total (35% of release 1.0's, as cells and as area) and for the
-  scan classes, but not for the functional-only class: 3,506 cells and 255.6 um2, 58.3% of release 1.0's, against
-  at most half (3,008 cells). One release attempt was made, with four variants judged at global route. What limits
-  it: 1,298 cells at SRAM inputs, whose typical-only views ask for 50 ps of hold at every corner; 1,934 on paths
-  between flops, mostly between gated branches and the ungated tree, which part at the clock port and get no CRPR
-  credit, and into the decision columns, which the tree builder's delay buffers leave up to 70 ps late; 262 from
-  the load stream's input ports. Neither the tree's shape nor the branch balance was changed. Run hold-5 fed the
-  SRAM clocks three levels above the leaf buffer (`runs/hold-1.rst`): after detailed route and the ECO stage it had
-  2,604 functional-only hold cells (43.3%) and 2,906 in all, with +57.5 ps of routed setup, but it was not signed
-  off. `flow/cts.tcl` on main holds that setting since the commit after release 1.1, so main's flow differs from
-  release 1.1's (`8f4553e`) in that one line, and its figures are not release figures.
 - The Liberty read-back fails on the models' early clock-to-output, and stays failing: `write_timing_model` keeps
-  only the late arc of each output, so the model's early arrival at `res_tvalid` is 162.5 ps later than the
-  block's at SS in release 1.1 (143.5 ps in release 1.0.1), and four outputs are over the 50 ps tolerance. Setup,
+  only the late arc of each output, so the model's early arrival at `res_tvalid` is 166.3 ps later than the
+  block's at SS in release 1.1.1 (162.5 ps in release 1.1, 143.5 ps in release 1.0.1), and four outputs are over the 50 ps tolerance. Setup,
   hold and late clock-to-output agree within the tolerance at every corner. The integration notes ask for hold on
   those outputs from the netlist and SPEF.
 - The macros' timing views are typical only, so paths through them are estimates at SS and FF, and their power
   is what Liberty states.
 - The DRC deck runs on a sample of the die's 10 um windows; the rest of the die was not checked.
 - The ECO stage's bounded recovery is shown only in part (run eco-8): its escalation to the whole-block route was not
-  run end to end. Release 1.1's ECO stage routed clean in its first pass.
+  run end to end. The ECO stages of releases 1.1 and 1.1.1 routed clean in their first pass.
 - `make analysis` and `make eco-case` were not run on release 1.1.
 - The timing models list VDD and VSS as plain input pins.
 
@@ -151,13 +148,14 @@ flat, so sign-off's timing of the one level is the flat timing and no separate f
 | `make readback` / `make readback-bad` | each hand-off view read back by a tool (`readback-sdc` for the constraints), and their bad inputs |
 | `make eco-case` | the planted ECO case: one new cell against a routed pin, routed by the ECO stage's recovering route |
 | `make analysis` / `make hold-cells` | the measurements of `runs/analysis-1.rst` on `build/flow`, and the hold-cell count alone |
+| `make cell-kinds` / `make cell-kinds-bad` | the routed cells of the final database by kind (specification, Size), and its bad inputs |
 | `make picture` | the floorplan picture of the final database |
-| `make signoff` | every stage to GDS, the project's own checks, then `signoff run signoff/pavia_efe.toml` (about 1 h 40 min at 8 threads in release 1.1; outside CI) |
+| `make signoff` | every stage to GDS, the project's own checks, then `signoff run signoff/pavia_efe.toml` (2 h at 8 threads in release 1.1.1; outside CI) |
 | `make checks` / `make checks-bad` | the project's own checks on the routed database, and their bad inputs |
 | `python3 model/selftest.py` | the model's self-test |
 | `python3 tests/make_cases.py` | rewrites the bench vectors in `tests/cases/` from the model |
 
 `runs/signoff.csv` holds the main figures of the last full run, written by `make signoff SIGNOFF_ARGS=--record`;
 later runs of `make signoff` compare their figures with it. `build/` is expected to be a link to a cache folder. Each stage reruns when the content of its inputs changes.
-Detailed routing and the ECO stage took 38 and 21 minutes at 8 threads in release 1.1 (45 to 60 minutes each in
+Detailed routing and the ECO stage took 47 and 26 minutes at 8 threads in release 1.1.1 (38 and 21 in release 1.1, 45 to 60 each in
 release 1.0), at 26 and 27 GB, so two of them should not run side by side on a 48 GB machine.
