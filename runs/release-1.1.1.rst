@@ -212,8 +212,30 @@ At 8 threads: ``make signoff`` 7,203 s (stages: clock tree 262 s, global route 4
 100 s; the sign-off run about 13 minutes). At 4 threads, side by side: ``--release`` 739 s, checks 401 s, handoff
 611 s, hold-cells 253 s, checks-bad 669 s, readback 181 s, readback-bad 126 s, picture 12 s.
 
+Measurements and the planted ECO case
+-------------------------------------
+
+After the commands above, the same clone ran ``make THREADS=4 analysis`` (1,604 s) and ``make THREADS=8
+eco-case`` (1,426 s, 25.7 GB) side by side; both passed.
+
+* Hold at FF on the functional endpoints (13,452), from global route to detailed route on the flow's own
+  extraction: median loss 0.1 ps, 99th percentile 11.6 ps, largest 26.9 ps, 189 endpoints losing over 10 ps, and
+  no miss after the ECO stage. The functional repair margin at global route (12 ps) stands at that 99th
+  percentile, as it stood at release 1.0's (``runs/analysis-1.rst``). Setup at SS gained a median 3.5 ps.
+* On the scan hops (12,312), the same session leaves three endpoints under zero after the ECO stage, the worst
+  -1.7 ps at ``g_gen[2].u_gen.a3[26]`` ``SI`` from ``scan_in[6]`` and -1.0 ps from ``scan_in[2]``: the scan input
+  ports' paths into the first flop of a chain. Sign-off, on its own extraction, gives that same path +3.3 ps at
+  FF, the block's worst hold. The difference was not traced; it is listed in the README.
+* Clock: the ``clk`` registers arrive at 383.5 ps mean late at SS (325.8 to 442.1 ps) and 201.2 ps early at FF;
+  the 101 gated branches' means spread with a sigma of 21.6 ps at SS, 94% of its variance from the clock tree
+  stage's delay buffers (``delaybuf``), and inside a branch the median range is 6.9 ps, the largest 57.1 ps. The SRAM clock pins arrive at 320.7 ps.
+  Sign-off's sink latencies equal the session's within 0.001 ps at both corners.
+* The planted case put a ``BUFx2`` flush left of ``u_decoder.g_lane[0].u_lane.u_minima.old_set[4]`` ``D``; the
+  ECO stage's route ended clean in its first pass in 1,354 s, so, as in run eco-8, the recovery passes did not run.
+
 Not run
 -------
 
 * The DRC deck ran on its sample of windows, as in every release; the rest of the die was not checked.
-* The ECO stage's recovery passes did not run, since its route ended clean in its first pass.
+* The ECO stage's recovery passes did not run, neither in the release's ECO stage nor in the planted case, since
+  both routes ended clean in their first pass.

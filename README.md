@@ -101,7 +101,10 @@ Open:
 - The DRC deck runs on a sample of the die's 10 um windows; the rest of the die was not checked.
 - The ECO stage's bounded recovery is shown only in part (run eco-8): its escalation to the whole-block route was not
   run end to end. The ECO stages of releases 1.1 and 1.1.1 routed clean in their first pass.
-- `make analysis` and `make eco-case` were not run on release 1.1.
+- On the scan input ports' paths into the first flop of their chains, `make analysis` on release 1.1.1 times three
+  endpoints under zero at FF on the flow's own extraction after the ECO stage (worst -1.7 ps, `scan_in[6]`), where
+  sign-off's extraction gives the same path +3.3 ps, the block's worst hold; the difference was not traced
+  (`runs/release-1.1.1.rst`, Measurements). `make analysis` and `make eco-case` ran on release 1.1.1, not on 1.1.
 - The timing models list VDD and VSS as plain input pins.
 
 ## Testbench
