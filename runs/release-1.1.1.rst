@@ -224,8 +224,14 @@ eco-case`` (1,426 s, 25.7 GB) side by side; both passed.
   percentile, as it stood at release 1.0's (``runs/analysis-1.rst``). Setup at SS gained a median 3.5 ps.
 * On the scan hops (12,312), the same session leaves three endpoints under zero after the ECO stage, the worst
   -1.7 ps at ``g_gen[2].u_gen.a3[26]`` ``SI`` from ``scan_in[6]`` and -1.0 ps from ``scan_in[2]``: the scan input
-  ports' paths into the first flop of a chain. Sign-off, on its own extraction, gives that same path +3.3 ps at
-  FF, the block's worst hold. The difference was not traced; it is listed in the README.
+  ports' paths into the first flop of a chain. Sign-off gives that same path +3.3 ps at FF, the block's worst
+  hold. The capture side agrees to 0.01 ps; the launch differs by 5 ps, the arrival of the port delay's reference
+  register. The analysis session reads the constraints before the parasitics, in the order of the flow's stage
+  sessions, so the reference register is picked on estimated wires. A session on the same database and SPEF that
+  reads the constraints after the parasitics (``load_session`` of ``scripts/analysis/session.tcl``) picks
+  ``u_cdc_config.data_out[44]`` at 200.9 ps and times the path at +3.31 ps, as sign-off does. The flow's own
+  stages therefore time port paths against a reference that can sit some ps away from sign-off's; this is listed
+  in the README.
 * Clock: the ``clk`` registers arrive at 383.5 ps mean late at SS (325.8 to 442.1 ps) and 201.2 ps early at FF;
   the 101 gated branches' means spread with a sigma of 21.6 ps at SS, 94% of its variance from the clock tree
   stage's delay buffers (``delaybuf``), and inside a branch the median range is 6.9 ps, the largest 57.1 ps. The SRAM clock pins arrive at 320.7 ps.

@@ -101,10 +101,12 @@ Open:
 - The DRC deck runs on a sample of the die's 10 um windows; the rest of the die was not checked.
 - The ECO stage's bounded recovery is shown only in part (run eco-8): its escalation to the whole-block route was not
   run end to end. The ECO stages of releases 1.1 and 1.1.1 routed clean in their first pass.
-- On the scan input ports' paths into the first flop of their chains, `make analysis` on release 1.1.1 times three
-  endpoints under zero at FF on the flow's own extraction after the ECO stage (worst -1.7 ps, `scan_in[6]`), where
-  sign-off's extraction gives the same path +3.3 ps, the block's worst hold; the difference was not traced
-  (`runs/release-1.1.1.rst`, Measurements). `make analysis` and `make eco-case` ran on release 1.1.1, not on 1.1.
+- The flow's stage sessions read the constraints before the parasitics, so each port delay's reference register is
+  picked on estimated wires and can arrive some ps away from sign-off's. On release 1.1.1, `make analysis`, which
+  reads them in the same order, times three scan input paths under zero at FF (worst -1.7 ps at `scan_in[6]`),
+  which sign-off and a session that reads the constraints after the SPEF time at +3.3 ps, the block's worst hold
+  (`runs/release-1.1.1.rst`, Measurements). The flow's reading order was not changed. `make analysis` and
+  `make eco-case` ran on release 1.1.1, not on 1.1.
 - The timing models list VDD and VSS as plain input pins.
 
 ## Testbench
