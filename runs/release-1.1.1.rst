@@ -179,7 +179,7 @@ Floorplan and supply
 --------------------
 
 The core, the die (225.72 x 114.48 um, 25,840.4 um2), the pins, the macro row and the chip grid's connection points
-are those of release 1.1. The utilization is 53.07%, above the 53% under which the issue asked for a smaller core.
+are those of release 1.1. The utilization is 53.07%, above the 53% under which the core was to be made smaller.
 
 .. image:: release-1.1.1.png
 

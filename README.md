@@ -47,7 +47,7 @@ another run; bench figures are from commit `c804530`.
 | routing layers | signals on M1 to M7 | no router, DRC or LVS marker | signoff-7 |
 | static IR drop | 2.5% per rail | VDD 1.39%, VSS 1.92% at 71.4 mW (TT, workload) | signoff-7 |
 | placed cells | about 50,000 (ceiling 100,000) | 62,362 routed with 2,906 hold buffers, 58,043 synthesized, G = 3 (specification, Size) | signoff-7 |
-| hold buffers (issue of release 1.1) | at most half of release 1.0's by class, as cells and area | scan only 302 (8.9%), both 0, functional only 2,604 (43.3%), total 2,906 (26.8%) | `make hold-cells`, signoff-7 |
+| hold buffers (target of release 1.1) | at most half of release 1.0's by class, as cells and area | scan only 302 (8.9%), both 0, functional only 2,604 (43.3%), total 2,906 (26.8%) | `make hold-cells`, signoff-7 |
 | clock tree | port skew within 50 ps | port skew 40.5 ps SS; clk skew over the flops 108.4 ps | signoff-7 |
 | clock slew | 60 ps at TT | 52.5 ps | signoff-7 |
 | data slew | 320 ps | 288.3 ps at SS | signoff-7 |
