@@ -251,6 +251,18 @@ shows the fix; the bench runs are listed in the testbench section of the README.
      - The macro clock buffer is a ``BUFx12f`` fed above the leaf level, so the SRAMs are clocked before their flops.
        Write setup at global route kept +141.7 ps (run hold-3). Release 1.1.1 feeds it three levels up.
      - runs hold-1 to hold-3 and hold-5, releases 1.1 and 1.1.1 (runs signoff-6 and signoff-7)
+   * - 35
+     - A timing model with one clock-to-output arc an edge is optimistic for hold at the chip: it gives each output
+       the latest arrival, so logic that receives an output sees the data later than the block can send it (up to
+       166.3 ps at SS on ``res_tvalid`` in release 1.1.1). Its arcs also left out the block's derates, while the
+       chip derated the model once more.
+     - serious
+     - Each corner has an early model (``read_liberty -min``) and a late model (``read_liberty -max``), whose arcs
+       are the block's own earliest and latest figures with its on-chip variation inside, and the chip times them
+       with a derate of 1.0 (integration notes, Timing models).
+     - ``make readback-liberty`` at SS, TT and FF, with the interpolation bound of each arc and no optimistic arc
+       over 1 ps, and its bad inputs (``make readback-liberty-bad``: the single-arc model as the early view, an
+       early table 2 ps late)
 
 Checked and found sound in the first review: each macro port does at most one access a cycle; layer L+1 reads each
 column one cycle after layer L writes it; the value and sign memory address separation; message and saturation

@@ -21,7 +21,8 @@ file                       contents
 ``pavia_efe.lef``          abstract: outline, signal pins on their metal, M9 supply straps, and obstructions
                            over every layer that the block uses up to M7
 ``pavia_efe.v``            the final netlist, with the scan flops and chains
-``pavia_efe_SS.lib`` etc.  timing models at SS, TT and FF, each written with that corner alone loaded
+``pavia_efe_SS_late.lib``  late and early timing models at SS, TT and FF (``_late`` for setup, ``_early`` for
+and ``_early.lib`` etc.    hold), each corner measured with that corner alone loaded
 ``pavia_efe_SS.spef`` etc. parasitics of the block's own wires, extracted once and read for each corner
 ``func.sdc``, ``shift.sdc`` the block's mode constraints as the timer holds them on the final database
 ``views.sdc``              the functional constraints without port driving cells, under which the timing models
@@ -68,11 +69,49 @@ slack of every path group and port to those of the source mode timed on the data
 Timing models
 ~~~~~~~~~~~~~
 
-The timing models come from ``views.sdc``, which is ``func.sdc`` without its port driving cells. Their arcs hold the
-block's own path from each pin, with the clock tree's insertion delay inside the block and this corner's
-parasitics. They hold no delay of a driving cell at the pins, so the chip's own drivers and loads are timed from
-the tables, which are indexed by input slew and output load. Paths through the SRAMs rest on typical-only views at
-every corner and are estimates at SS and FF.
+Each corner has two timing models, both with the cell ``pavia_efe``:
+
+================================  =====================  ==============================================
+file                              read with              serves
+================================  =====================  ==============================================
+``pavia_efe_SS_late.lib`` etc.    ``read_liberty -max``  setup: the latest clock-to-output arrivals
+``pavia_efe_SS_early.lib`` etc.   ``read_liberty -min``  hold: the earliest clock-to-output arrivals
+================================  =====================  ==============================================
+
+Read both for a corner, the late one first; OpenSTA then takes the late model's arcs in the max analysis and the
+early model's in the min analysis. (OpenSTA ignores Liberty's ``min_delay_flag``, so a single file cannot carry
+both.) Each model holds every arc: the late or early clock-to-output arcs of every output, as tables over the
+clock pin's transition (0 to 320 ps) and the output load (the output driver's own load index), the setup and hold
+requirements of every input against its clock, as tables over the clock pin's transition, and the clock pins'
+smallest and largest insertion delays to the registers (``min_clock_tree_path`` and ``max_clock_tree_path``). The
+inputs' setup and hold requirements are the block's worst case and equal in both files. The supplies ``VDD``
+and ``VSS`` are ``pg_pin`` groups of the LEF's names, with the corner's ``voltage_map``; every signal pin names them
+as its related supply pins.
+
+The numbers are the block's own timing at that corner, measured on the final netlist with that corner's SPEF and
+``views.sdc`` (``func.sdc`` without its port driving cells) by ``flow/handoff_arcs.tcl``, with the constraints'
+on-chip variation in place: 5% early and late on the cells and wires, 10% on the SRAMs. ``write_timing_model``'s
+single-arc model gives the pins and the list of arcs; ``scripts/handoff/liberty_pair.py`` writes the two files,
+and each file's header says that it is generated and from which commit, database, SPEF and constraints.
+
+**Derate at the chip.** The block's on-chip variation is already inside the arcs, so the chip times the model's
+cell with a derate of 1.0 on its delays and checks, whatever derate the chip's own cells take::
+
+    set cells [get_lib_cells */pavia_efe]
+    foreach type {cell_delay cell_check} {
+      foreach side {early late} { set_timing_derate -$type -$side 1.0 $cells }
+    }
+
+A chip-wide ``set_timing_derate`` without these lines would derate the block a second time.
+
+The arcs hold no driving cell at the pins, so the chip's own drivers and loads are timed from the tables. The
+check tables are taken at the constraints' ideal data-input transition; a slower data transition at the chip
+lengthens the block's first stage, which the tables do not hold. Paths through the SRAMs rest on typical-only views
+at every corner and are estimates at SS and FF.
+
+``make readback-liberty`` times each corner's pair in OpenSTA under ``views.sdc`` with the derate above, against the
+netlist with its SPEF, and bounds every arc's difference by the table interpolation derived in
+``scripts/readback/liberty_compare.py``; an optimistic arc fails at any size over 1 ps.
 
 Placement at the top
 --------------------
@@ -177,11 +216,12 @@ Known limits
 
 * The SRAMs have typical timing and power views only, so paths through them are estimates at SS and FF, and their
   power is what Liberty states.
-* The timing models give each output one clock-to-output arc per edge, the late one, so their early arrival at an
-  output can be later than the block's own. The read-back of release 1.1.1 found up to 166.3 ps at SS on ``res_tvalid``
-  (466.9 ps in the netlist against 633.3 ps in the model), and more than 50 ps on ``cap_tvalid``, ``apb_pready``
-  and ``load_tready`` (release 1.1: up to 162.5 ps; release 1.0.1: up to 143.5 ps). Hold at the logic that receives these outputs must be checked on the netlist with its SPEF.
-* The timing models list VDD and VSS as plain input pins, not as supply pins.
+* Releases up to 1.1.1 had one timing model a corner, with one clock-to-output arc an edge, the late one, so its
+  early arrival at an output could be later than the block's own: up to 166.3 ps at SS on ``res_tvalid`` in
+  release 1.1.1 (466.9 ps in the netlist against 633.3 ps in the model), and more than 50 ps on ``cap_tvalid``,
+  ``apb_pready`` and ``load_tready``. A chip timed on those models must check hold at the logic that receives these
+  outputs on the netlist with its SPEF. Those models also listed VDD and VSS as plain input pins.
+* The setup and hold tables of the timing models are taken at an ideal data-input transition (see Timing models).
 * The code has codewords of weight 4, as the specification states, so a frame can stop on a zero syndrome with
   errors. Such a frame fails and is reported like any other.
 

@@ -72,21 +72,32 @@ $(BUILD)/reports/floorplan.png: $(BUILD)/6_final.odb scripts/floorplan_boxes.tcl
 picture: $(BUILD)/reports/floorplan.png
 
 # HAND-OFF VIEWS
-# Each corner's Liberty and SPEF come from a session with that corner alone loaded, because with several loaded
-# the fast view takes the slow clock-to-output.
+# Each corner's timing models and SPEF come from a session with that corner alone loaded, because with several
+# loaded the fast view takes the slow clock-to-output. The session writes the SPEF, write_timing_model's skeleton
+# and the block's own arcs (flow/handoff.tcl, flow/handoff_arcs.tcl); scripts/handoff/liberty_pair.py then writes
+# the early model (hold, read_liberty -min) and the late model (setup, read_liberty -max).
 HANDOFF := build/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODEL_SOURCES := flow/handoff.tcl flow/handoff_arcs.tcl scripts/handoff/liberty_pair.py scripts/readback/views.py
 
 $(BUILD)/views_source.sdc: constraints/func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/pavia_efe_%.lib: $(BUILD)/6_final.odb flow/handoff.tcl $(BUILD)/views_source.sdc
-	@mkdir -p $(HANDOFF)
-	$(STAGE_ENV) INPUT=$< CORNER=$* HANDOFF=$(HANDOFF) VIEWS_SDC=$(BUILD)/views_source.sdc $(OPENROAD) flow/handoff.tcl 2>&1 | \
-		tee $(BUILD)/logs/handoff_$*.log; exit $${PIPESTATUS[0]}
+$(HANDOFF)/pavia_efe_%_late.lib: $(BUILD)/6_final.odb $(BUILD)/views_source.sdc $(HANDOFF_MODEL_SOURCES)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(STAGE_ENV) INPUT=$< CORNER=$* HANDOFF=$(HANDOFF) WORK=$(HANDOFF_WORK) VIEWS_SDC=$(BUILD)/views_source.sdc \
+		$(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_$*.log; exit $${PIPESTATUS[0]}
+	python3 scripts/handoff/liberty_pair.py write --skeleton $(HANDOFF_WORK)/pavia_efe_$*.skeleton.lib \
+		--arcs $(HANDOFF_WORK)/pavia_efe_$*.arcs.tsv --early $(HANDOFF)/pavia_efe_$*_early.lib --late $@ \
+		--source "Timing model of pavia_efe at the $* corner, from the final database (6_final.def SHA-256\n$$(sha256sum \
+		$(BUILD)/6_final.def | cut -c1-64)) at commit $$(git rev-parse --short=12 HEAD)$$(git status --porcelain -- \
+		flow scripts constraints | grep -q . && echo ' with uncommitted changes'), with this corner's kit libraries,\nthe \
+		parasitics of pavia_efe_$*.spef and the constraints of views.sdc."
 
-$(HANDOFF)/pavia_efe_%.spef: $(HANDOFF)/pavia_efe_%.lib ;
-$(HANDOFF)/pavia_efe.lef: $(HANDOFF)/pavia_efe_SS.lib ;
+$(HANDOFF)/pavia_efe_%_early.lib: $(HANDOFF)/pavia_efe_%_late.lib ;
+$(HANDOFF)/pavia_efe_%.spef: $(HANDOFF)/pavia_efe_%_late.lib ;
+$(HANDOFF)/pavia_efe.lef: $(HANDOFF)/pavia_efe_SS_late.lib ;
 
 $(HANDOFF)/pavia_efe.gds: $(BUILD)/6_final.gds
 	cp $< $@
@@ -106,7 +117,8 @@ $(eval $(call handoff_sdc,func,constraints/func.sdc))
 $(eval $(call handoff_sdc,shift,constraints/shift.sdc))
 $(eval $(call handoff_sdc,views,$(BUILD)/views_source.sdc))
 
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pavia_efe_$(corner).lib $(HANDOFF)/pavia_efe_$(corner).spef) \
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pavia_efe_$(corner)_late.lib \
+	$(HANDOFF)/pavia_efe_$(corner)_early.lib $(HANDOFF)/pavia_efe_$(corner).spef) \
 	$(HANDOFF)/pavia_efe.lef $(HANDOFF)/pavia_efe.gds $(HANDOFF)/pavia_efe.v $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc \
 	$(HANDOFF)/views.sdc
 

@@ -13,4 +13,20 @@ $(ECO_CASE)/routed.odb: $(ECO_CASE)/planted.odb scripts/eco_case/route.tcl flow/
 		$(OPENROAD) scripts/eco_case/route.tcl 2>&1 | tee $(ECO_CASE)/route.log; exit $${PIPESTATUS[0]}
 
 eco-case: $(ECO_CASE)/routed.odb
-.PHONY: eco-case
+
+# RECOVERY CASE
+# Forty new cells without a free site beside them, each flush against a scan flop's routed D pin in the densest
+# lane slice, so that the first incremental pass is expected to need the recovery passes.
+ECO_RECOVERY := build/eco_case_recovery
+
+$(ECO_RECOVERY)/planted.odb: $(BUILD)/5_3_eco.odb scripts/eco_case/plant.tcl flow/common.tcl
+	@mkdir -p $(ECO_RECOVERY)
+	$(STAGE_ENV) INPUT=$< OUTPUT=$@ PLANT_COUNT=40 /usr/bin/time -f 'Elapsed %e s, peak %M kB' \
+		$(OPENROAD) scripts/eco_case/plant.tcl 2>&1 | tee $(ECO_RECOVERY)/plant.log; exit $${PIPESTATUS[0]}
+
+$(ECO_RECOVERY)/routed.odb: $(ECO_RECOVERY)/planted.odb scripts/eco_case/route.tcl flow/eco_route.tcl
+	$(STAGE_ENV) INPUT=$< OUTPUT=$@ REPORTS=$(ECO_RECOVERY) /usr/bin/time -f 'Elapsed %e s, peak %M kB' \
+		$(OPENROAD) scripts/eco_case/route.tcl 2>&1 | tee $(ECO_RECOVERY)/route.log; exit $${PIPESTATUS[0]}
+
+eco-case-recovery: $(ECO_RECOVERY)/routed.odb
+.PHONY: eco-case eco-case-recovery

@@ -33,17 +33,19 @@ $(foreach corner,$(LIBERTY_CORNERS),$(eval $(LIBERTY_DIR)/netlist_$(corner).tsv:
   $(wildcard $(HANDOFF)/pavia_efe.v $(HANDOFF)/pavia_efe_$(corner).spef $(VIEWS_SDC))))
 
 # MODEL TIMING AND COMPARISON
-# Arguments: corner, Liberty file, prefix of the session's files. The log collects the PASS and FAIL lines.
+# Arguments: corner, late model, early model, prefix of the session's files. The log collects the PASS and FAIL
+# lines.
 define liberty_readback
-	rm -f $(3)_model.tsv $(3)_model.tsv.pins $(3)_table.tsv; \
-	CORNER=$(1) HANDOFF=$(HANDOFF) VIEWS_SDC=$(VIEWS_SDC) LIBERTY=$(2) WRAPPER=$(3)_wrapper.v OUTPUT=$(3)_model.tsv \
-	  timeout $(LIBERTY_TIMEOUT) sta -no_init -no_splash -exit -threads $(LIBERTY_THREADS) \
-	  scripts/readback/liberty_model.tcl > $(3)_model.log 2>&1; \
+	rm -f $(4)_model.tsv $(4)_model.tsv.pins $(4)_table.tsv; \
+	CORNER=$(1) HANDOFF=$(HANDOFF) VIEWS_SDC=$(VIEWS_SDC) LATE=$(2) EARLY=$(3) WRAPPER=$(4)_wrapper.v \
+	  OUTPUT=$(4)_model.tsv timeout $(LIBERTY_TIMEOUT) sta -no_init -no_splash -exit -threads $(LIBERTY_THREADS) \
+	  scripts/readback/liberty_model.tcl > $(4)_model.log 2>&1; \
 	status=$$?; \
-	{ if [ $$status -eq 124 ]; then echo "FAIL model/$(1): time-out, log in $(3)_model.log"; \
-	  elif [ $$status -ne 0 ]; then echo "FAIL model/$(1): exit $$status, log in $(3)_model.log"; fi; \
+	{ if [ $$status -eq 124 ]; then echo "FAIL model/$(1): time-out, log in $(4)_model.log"; \
+	  elif [ $$status -ne 0 ]; then echo "FAIL model/$(1): exit $$status, log in $(4)_model.log"; fi; \
 	  python3 scripts/readback/liberty_compare.py --corner $(1) --block $(LIBERTY_DIR)/netlist_$(1).tsv \
-	    --model $(3)_model.tsv --table $(3)_table.tsv; } > $(3).log 2>&1
+	    --model $(4)_model.tsv --table $(4)_table.tsv --late $(2) --early $(3) --lef $(HANDOFF)/pavia_efe.lef; \
+	} > $(4).log 2>&1
 endef
 
 # A corner passes only when the comparison exits 0 and prints a PASS line and no FAIL line.
@@ -53,16 +55,22 @@ define liberty_judge
 	  echo "FAIL readback-liberty-$(2): exit $$status, log in $(1)"; exit 1; fi
 endef
 
+liberty_late = $(HANDOFF)/pavia_efe_$(1)_late.lib
+liberty_early = $(HANDOFF)/pavia_efe_$(1)_early.lib
+
 $(addprefix readback-liberty-,$(LIBERTY_CORNERS)): readback-liberty-%: $(LIBERTY_DIR)/netlist_%.tsv
-	@$(call liberty_readback,$*,$(HANDOFF)/pavia_efe_$*.lib,$(LIBERTY_DIR)/$*); \
+	@$(call liberty_readback,$*,$(call liberty_late,$*),$(call liberty_early,$*),$(LIBERTY_DIR)/$*); \
 	$(call liberty_judge,$(LIBERTY_DIR)/$*.log,$*)
 
 # BAD INPUTS
-# Each case under tests/cases/readback/liberty is named ITEM-CORNER-DESCRIPTION.py. It reads that corner's
-# Liberty on its input, writes a damaged copy on its output, and the readback must then print FAIL ITEM/CORNER.
-# A Liberty file that does not exist must fail the model session.
+# Each case under tests/cases/readback/liberty is named ITEM-CORNER-VIEW-DESCRIPTION.py, VIEW being early or
+# late. It reads that corner's model of that view on its input and writes a damaged copy on its output, which
+# replaces the view; the readback must then print FAIL ITEM/CORNER. SKELETON names the corner's single-arc model
+# of write_timing_model, for the case that puts it in the early model's place. A late model that does not exist
+# must fail the model session.
 LIBERTY_CASES := $(basename $(notdir $(wildcard tests/cases/readback/liberty/*.py)))
 LIBERTY_BAD := $(patsubst %,$(LIBERTY_DIR)/cases/%.failed,$(LIBERTY_CASES) model-SS-absent)
+LIBERTY_SKELETON = $(BUILD)/handoff_work/pavia_efe_$(1).skeleton.lib
 
 readback-liberty-bad: $(LIBERTY_BAD)
 	@echo "All $(words $(LIBERTY_BAD)) bad Liberty inputs failed:"
@@ -76,19 +84,25 @@ define liberty_expect_failure
 endef
 
 liberty_case_corner = $(word 2,$(subst -, ,$(notdir $(1))))
+liberty_case_view = $(word 3,$(subst -, ,$(notdir $(1))))
 
 $(foreach case,$(LIBERTY_CASES),$(eval $(LIBERTY_DIR)/cases/$(case).failed: \
   $(LIBERTY_DIR)/netlist_$(call liberty_case_corner,$(case)).tsv))
 
 $(LIBERTY_DIR)/cases/%.failed: tests/cases/readback/liberty/%.py readback-liberty-force
 	@mkdir -p $(@D)
+	@corner=$(call liberty_case_corner,$*); view=$(call liberty_case_view,$*); \
+	case $$view in early|late) ;; *) echo "$<: the view must be early or late, not $$view"; exit 1;; esac; \
+	SKELETON=$(call LIBERTY_SKELETON,$(call liberty_case_corner,$*)) \
+	python3 $< < $(HANDOFF)/pavia_efe_$${corner}_$$view.lib > $(@:.failed=.lib) || \
+	  { echo "$<: cannot damage $(HANDOFF)/pavia_efe_$${corner}_$$view.lib"; exit 1; }
 	@corner=$(call liberty_case_corner,$*); \
-	python3 $< < $(HANDOFF)/pavia_efe_$$corner.lib > $(@:.failed=.lib) || \
-	  { echo "$<: cannot damage $(HANDOFF)/pavia_efe_$$corner.lib"; exit 1; }
-	@$(call liberty_readback,$(call liberty_case_corner,$*),$(@:.failed=.lib),$(@:.failed=)); \
+	if [ $(call liberty_case_view,$*) = late ]; then late=$(@:.failed=.lib); early=$(HANDOFF)/pavia_efe_$${corner}_early.lib; \
+	else late=$(HANDOFF)/pavia_efe_$${corner}_late.lib; early=$(@:.failed=.lib); fi; \
+	$(call liberty_readback,$$corner,$$late,$$early,$(@:.failed=)); \
 	$(call liberty_expect_failure,$(@:.failed=.log),$*)
 
 $(LIBERTY_DIR)/cases/model-SS-absent.failed: $(LIBERTY_DIR)/netlist_SS.tsv readback-liberty-force
 	@mkdir -p $(@D)
-	@$(call liberty_readback,SS,$(LIBERTY_DIR)/cases/absent.lib,$(@:.failed=)); \
+	@$(call liberty_readback,SS,$(LIBERTY_DIR)/cases/absent.lib,$(call liberty_early,SS),$(@:.failed=)); \
 	$(call liberty_expect_failure,$(@:.failed=.log),model-SS-absent)

@@ -17,7 +17,7 @@ readback_lef = LEF=$(1) ODB=$(READBACK_ODB) FLOW_HOME=$(FLOW_HOME) \
 readback_gds = timeout $(READBACK_TIMEOUT) $(PYTHON_EXE) scripts/readback/gds.py --gds $(1) \
 	--lef $(HANDOFF)/pavia_efe.lef --technology $(READBACK_VIEW_LAYERS)
 readback_netlist = timeout $(READBACK_TIMEOUT) $(PYTHON_EXE) scripts/readback/netlist.py --netlist $(1) \
-	--lef $(HANDOFF)/pavia_efe.lef --liberty $(HANDOFF)/pavia_efe_SS.lib
+	--lef $(HANDOFF)/pavia_efe.lef --liberty $(HANDOFF)/pavia_efe_SS_late.lib
 
 READBACK_VIEW_lef := pavia_efe.lef
 READBACK_VIEW_gds := pavia_efe.gds

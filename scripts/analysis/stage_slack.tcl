@@ -23,27 +23,35 @@ file mkdir [file dirname $output]
 
 # DESIGN
 # One corner alone is loaded, so the port budgets of the constraints take their reference register at this
-# corner. The constraints are read before the parasitics, in the order of the flow's own stage sessions.
+# corner. The constraints are read after the parasitics, as at sign-off, so that each port delay's reference
+# register is picked on this session's wires. (The flow's own stage sessions read them before; that order is
+# kept in the flow until its next layout release.) The parasitics are set again after the constraints, so that
+# no reduced net model from before the port loads stays in use.
 set started [clock seconds]
 foreach file [corner_libraries $corner] { read_liberty $file }
 read_db $input
-read_sdc constraints/$mode.sdc
 set_parasitic_estimates
 
 # PARASITICS
-if {$parasitics eq "spef"} {
-  read_spef $spef
-} elseif {$parasitics eq "global_routing"} {
-  set guided 0
-  foreach net [[block] getNets] {
-    if {[llength [$net getGuides]]} { incr guided }
+proc load_parasitics {} {
+  global parasitics spef input
+  if {$parasitics eq "spef"} {
+    read_spef $spef
+  } elseif {$parasitics eq "global_routing"} {
+    set guided 0
+    foreach net [[block] getNets] {
+      if {[llength [$net getGuides]]} { incr guided }
+    }
+    if {!$guided} { error "$input holds no route guides, so it can't be estimated from global routing" }
+    puts "Nets with route guides: $guided"
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
   }
-  if {!$guided} { error "$input holds no route guides, so it can't be estimated from global routing" }
-  puts "Nets with route guides: $guided"
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
 }
+load_parasitics
+read_sdc constraints/$mode.sdc
+load_parasitics
 set loaded [clock seconds]
 
 # ENDPOINTS

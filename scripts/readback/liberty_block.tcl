@@ -12,8 +12,10 @@ foreach file [corner_libraries $corner] { read_liberty $file }
 read_verilog $handoff/pavia_efe.v
 link_design pavia_efe
 
-# The constraints come before the parasitics, as in the hand-off session, so that the same reference registers
-# are chosen for the port delays.
+# The constraints come after the parasitics, as in the hand-off session and at sign-off, so that the reference
+# registers of the port delays are chosen on the extracted wires. The parasitics are read again after them, so
+# that no reduced net model from before the port loads stays in use.
+read_spef $handoff/pavia_efe_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 read_spef $handoff/pavia_efe_$corner.spef

@@ -1,28 +1,88 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import sys
 
-# TOLERANCE
-# The model's arcs are single valued, while the constraints derate every delay by 5% early and late. Its setup
-# and hold arcs carry the capture clock's insertion delay without that derate, and its clock-to-output arcs are
-# derated again when the model is timed. Over the longest clock insertion path (476 ps at SS) the early and late
-# figures lie 48 ps apart, so a port may differ by that much without the model being wrong. Note that the model
-# keeps one clock-to-output arc an edge, the late one, so an output driven from two registers shows the early
-# arrival of the slower one.
-TOLERANCE = 50.0
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from views import ViewError, liberty_cell_pins, read_lef_macro, read_liberty_groups  # noqa: E402
+
+# BOUND
+# The read-back times the block's netlist and the models under the same constraints, the models with a derate of
+# 1.0 since their arcs already hold the block's on-chip variation. The models' numbers are the block's own
+# figures at their index points (flow/handoff_arcs.tcl), so a difference can come only from the timer's
+# interpolation between index points and from the written digits:
+#
+# * Setup and hold are tables over the clock pin's transition, and the read-back's ideal clock port (0 ps) is
+#   their first index point: no interpolation, so the bound is the rounding allowance.
+# * Clock-to-output tables are over the clock pin's transition and the output load. The clock transition is again
+#   the first index point (0 ps); along the load the timer interpolates linearly between the points x0 < x1
+#   around the read-back's load x. For a delay f that is twice differentiable there, the error of the linear
+#   interpolation is |f(x) - L(x)| = (x - x0)(x1 - x) |f''(c)| / 2 for some c in [x0, x1], which is at most
+#   (x1 - x0)^2 / 8 * max|f''|. The second divided difference of three neighbouring points equals f''/2 at some
+#   point between them, so max|f''| on an interval is estimated as twice the largest second divided difference of
+#   the triples that hold the interval, times a safety factor of 2 for the curvature between the points. The
+#   bound of a port is the largest of these over every load interval of its first table row, rise and fall, so it
+#   holds at any load on the table, not only at the read-back's.
+# * ROUNDING covers the five decimals of the model and the three of the read-back's figures.
+# An arc outside its bound fails. An optimistic arc (a model's early arrival later than the block's, a late one
+# earlier, a setup or hold requirement smaller than the block's) also fails whenever it is over OPTIMISM, whatever
+# its bound.
+ROUNDING = 0.01
+SAFETY = 2.0
+OPTIMISM = 1.0
 
 # The resets are bounded by set_max_delay with -ignore_clock_latency on the netlist, and by a setup arc against
 # the clock pin on the model, so their figures are listed and not judged.
 RESETS = {"rst_n", "preset_n"}
 
-SUPPLY_PINS = {"VDD", "VSS"}
-
+# Item, quantities, the model that serves it, and the sign of an optimistic difference (model minus netlist).
+# Setup and hold are compared as the latest and earliest port arrival that still meets them: a later setup limit
+# or an earlier hold limit on the model is optimistic.
 ITEMS = {
-    "setup": ["setup"],
-    "hold": ["hold"],
-    "clock_to_output": ["clock_to_output_max"],
-    "clock_to_output_min": ["clock_to_output_min"],
+    "setup": (["setup"], "late", 1),
+    "hold": (["hold"], "early", -1),
+    "clock_to_output": (["clock_to_output_max"], "late", -1),
+    "clock_to_output_min": (["clock_to_output_min"], "early", 1),
 }
+
+
+def output_bounds(path):
+    """The interpolation bound of each output's clock-to-output tables, in ps, as derived above."""
+    top = read_liberty_groups(path)
+    bounds = {}
+    for library in top["groups"]:
+        for cell in library["groups"]:
+            if cell["type"] != "cell":
+                continue
+            members = []
+            for group in cell["groups"]:
+                if group["type"] == "pin":
+                    members.append(group)
+                elif group["type"] == "bus":
+                    members += [member for member in group["groups"] if member["type"] == "pin"]
+            for pin in members:
+                for timing in pin["groups"]:
+                    if timing["type"] != "timing" or timing["attributes"].get("timing_type") != "rising_edge":
+                        continue
+                    bound = 0.0
+                    for table in timing["groups"]:
+                        if table["type"] not in ("cell_rise", "cell_fall"):
+                            continue
+                        slews = [float(value) for value in table["complex"]["index_1"][0][0].split(",")]
+                        loads = [float(value) for value in table["complex"]["index_2"][0][0].split(",")]
+                        row = [float(value) for value in table["complex"]["values"][0][0].split(",")]
+                        if slews[0] != 0.0 or len(row) != len(loads) or len(loads) < 3:
+                            raise ViewError(f"pin {pin['names'][0]}: {table['type']} is not a table over a clock "
+                                            "transition from 0 ps and at least three loads")
+                        divided = [((row[k + 1] - row[k]) / (loads[k + 1] - loads[k])
+                                    - (row[k] - row[k - 1]) / (loads[k] - loads[k - 1])) / (loads[k + 1] - loads[k - 1])
+                                   for k in range(1, len(loads) - 1)]
+                        for k in range(len(loads) - 1):
+                            near = [abs(divided[m - 1]) for m in (k, k + 1) if 1 <= m <= len(loads) - 2]
+                            curvature = SAFETY * 2 * max(near)
+                            bound = max(bound, (loads[k + 1] - loads[k]) ** 2 / 8 * curvature)
+                    bounds[pin["names"][0]] = bound
+    return bounds
 
 
 def read_timing(file_name):
@@ -63,6 +123,9 @@ def main():
     parser.add_argument("--block", required=True)
     parser.add_argument("--model", required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--late", required=True, help="the late model, read with -max")
+    parser.add_argument("--early", required=True, help="the early model, read with -min")
+    parser.add_argument("--lef", required=True)
     args = parser.parse_args()
     corner = args.corner
     failed = False
@@ -83,34 +146,74 @@ def main():
     except (OSError, ValueError) as error:
         verdict("model", False, f"no model timing ({error})")
         return 1
+    try:
+        macro = read_lef_macro(args.lef, "pavia_efe")
+    except (OSError, ViewError) as error:
+        verdict("lef", False, f"cannot read the LEF ({error})")
+        return 1
+    views = {}
+    for side, path in (("late", args.late), ("early", args.early)):
+        try:
+            views[side] = liberty_cell_pins(path, "pavia_efe") + (output_bounds(path),)
+        except (OSError, ViewError, KeyError, IndexError, ValueError) as error:
+            verdict("model", False, f"cannot read the {side} model {path} ({error})")
+            return 1
     if not block_ports:
         verdict("block", False, "the netlist session listed no ports")
     if not model_pins:
         verdict("model", False, "the model lists no pins")
 
     # PINS
-    missing = [port for port in block_ports if port not in model_pins]
-    turned = [f"{port} ({block_ports[port]}, {model_pins[port]})" for port in block_ports
-              if port in model_pins and model_pins[port] != block_ports[port]]
-    extra = [pin for pin in model_pins if pin not in block_ports and pin not in SUPPLY_PINS]
+    # The signal pins of the netlist, of the model as OpenSTA reads it, of each model's text and of the LEF are
+    # the same, with the same directions.
+    lef_supplies = {name: pin["use"] for name, pin in macro["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+    lef_signals = {name: pin["direction"] for name, pin in macro["pins"].items() if name not in lef_supplies}
     problems = []
-    if missing:
-        problems.append(f"missing on the model: {names(missing)}")
-    if turned:
-        problems.append(f"direction differs: {names(turned)}")
-    if extra:
-        problems.append(f"not in the netlist: {names(extra)}")
-    verdict("pins", bool(block_ports) and not problems,
+    sides = [("netlist", block_ports), ("model in OpenSTA", model_pins)] + \
+        [(f"{side} model", views[side][0]) for side in ("late", "early")]
+    for label, pins in sides:
+        missing = [name for name in lef_signals if name not in pins]
+        turned = [f"{name} ({lef_signals[name]}, {pins[name]})" for name in lef_signals
+                  if name in pins and pins[name] != lef_signals[name]]
+        extra = [name for name in pins if name not in lef_signals]
+        if missing:
+            problems.append(f"LEF signal pins missing on the {label}: {names(missing)}")
+        if turned:
+            problems.append(f"direction on the LEF and the {label} differs: {names(turned)}")
+        if extra:
+            problems.append(f"{label} pins that are no LEF signal pin: {names(extra)}")
+    verdict("pins", bool(block_ports) and bool(lef_signals) and not problems,
             "; ".join(problems) if problems else
-            f"{len(block_ports)} netlist ports on the model with the same direction, "
-            f"supply pins {' '.join(sorted(SUPPLY_PINS & set(model_pins)))} besides")
+            f"{len(lef_signals)} LEF signal pins equal the netlist's ports, the models' pins in OpenSTA and in both "
+            "files, with the same directions")
+
+    # SUPPLY PINS
+    # Each model holds the LEF's power and ground pins as pg_pin groups of the same kind, each with a voltage_map.
+    problems = []
+    kinds = {"POWER": "primary_power", "GROUND": "primary_ground"}
+    for side in ("late", "early"):
+        supplies = views[side][1]
+        expected = {name: kinds[use] for name, use in lef_supplies.items()}
+        if supplies != expected:
+            problems.append(f"the {side} model's pg_pins {supplies or 'none'} are not the LEF's {expected}")
+        text = open(args.late if side == "late" else args.early).read()
+        for name in supplies:
+            if f"voltage_map ({name}," not in text.replace("voltage_map(", "voltage_map ("):
+                problems.append(f"the {side} model has no voltage_map for {name}")
+    verdict("supply", bool(lef_supplies) and not problems,
+            "; ".join(problems) if problems else
+            f"both models hold {', '.join(f'{name} ({kind})' for name, kind in sorted(lef_supplies.items()))} as "
+            "pg_pins with a voltage_map, as the LEF does")
 
     # TABLE
     rows = []
     untimed = []
     one_sided = {item: [] for item in ITEMS}
     worst = {item: None for item in ITEMS}
+    optimistic = {item: [] for item in ITEMS}
+    outside = {item: [] for item in ITEMS}
     counts = {item: 0 for item in ITEMS}
+    largest_bound = {item: 0.0 for item in ITEMS}
     resets = []
     for port in sorted(set(block_timing) | set(model_timing)):
         block = block_timing.get(port, {})
@@ -119,53 +222,66 @@ def main():
             continue
         if set(block) <= {"none"} and set(model) <= {"none"}:
             untimed.append(port)
-            rows.append((port, "none", "-", "-", "-", "no timing in either"))
+            rows.append((port, "none", "-", "-", "-", "-", "no timing in either"))
             continue
-        for item, quantities in ITEMS.items():
+        for item, (quantities, side, sign) in ITEMS.items():
             for quantity in quantities:
                 if quantity not in block and quantity not in model:
                     continue
                 if quantity not in block or quantity not in model:
-                    side = "netlist" if quantity in block else "model"
-                    one_sided[item].append(f"{port} {quantity} (only {side})")
+                    where = "netlist" if quantity in block else "model"
+                    one_sided[item].append(f"{port} {quantity} (only {where})")
                     rows.append((port, quantity, block.get(quantity, ("-",))[0], model.get(quantity, ("-",))[0],
-                                 "-", f"only in the {side}"))
+                                 "-", "-", f"only in the {where}"))
                     continue
                 difference = float(model[quantity][0]) - float(block[quantity][0])
                 note = f"clock {block[quantity][1]}" if block[quantity][1] == model[quantity][1] else \
                     f"clock {block[quantity][1]} on the netlist, {model[quantity][1]} on the model"
                 if port in RESETS:
                     resets.append(f"{port} {quantity} {difference:+.1f} ps")
-                    rows.append((port, quantity, block[quantity][0], model[quantity][0], f"{difference:.3f}",
+                    rows.append((port, quantity, block[quantity][0], model[quantity][0], f"{difference:.3f}", "-",
                                  "reset, not judged"))
                     continue
                 if block[quantity][1] != model[quantity][1]:
                     one_sided[item].append(f"{port} {quantity} ({note})")
+                bound = ROUNDING + (views[side][2].get(port, 0.0) if item.startswith("clock_to_output") else 0.0)
+                largest_bound[item] = max(largest_bound[item], bound)
                 counts[item] += 1
-                rows.append((port, quantity, block[quantity][0], model[quantity][0], f"{difference:.3f}", note))
+                rows.append((port, quantity, block[quantity][0], model[quantity][0], f"{difference:.3f}",
+                             f"{bound:.3f}", note))
                 if worst[item] is None or abs(difference) > abs(worst[item][0]):
-                    worst[item] = (difference, port, quantity)
+                    worst[item] = (difference, port, bound)
+                if sign * difference > OPTIMISM:
+                    optimistic[item].append(f"{port} {difference:+.1f} ps")
+                if abs(difference) > bound:
+                    outside[item].append(f"{port} {difference:+.3f} ps (bound {bound:.3f})")
 
     with open(args.table, "w") as table:
-        table.write("corner\tport\tquantity\tnetlist_ps\tmodel_ps\tdifference_ps\tnote\n")
+        table.write("corner\tport\tquantity\tnetlist_ps\tmodel_ps\tdifference_ps\tbound_ps\tnote\n")
         for row in rows:
             table.write("\t".join((corner,) + row) + "\n")
-    print(f"Table of {len(rows)} rows in {args.table}, tolerance {TOLERANCE:.0f} ps")
+    print(f"Table of {len(rows)} rows in {args.table}; bound per arc from the table interpolation plus "
+          f"{ROUNDING} ps, optimism limit {OPTIMISM} ps")
     if untimed:
         print(f"No timing in either view: {names(untimed)}")
     if resets:
         print(f"Not judged: {', '.join(resets)}")
 
     # ITEMS
-    for item in ITEMS:
+    for item, (quantities, side, sign) in ITEMS.items():
         if counts[item] == 0:
             verdict(item, False, "no port compared")
             continue
-        difference, port, quantity = worst[item]
-        text = f"{counts[item]} figures, worst {difference:+.1f} ps at {port} {quantity}, tolerance {TOLERANCE:.0f} ps"
+        difference, port, bound = worst[item]
+        text = (f"{counts[item]} figures from the {side} model, worst {difference:+.3f} ps at {port} "
+                f"(bound {bound:.3f} ps; largest bound {largest_bound[item]:.3f} ps)")
+        if optimistic[item]:
+            text += f"; optimistic by over {OPTIMISM} ps: {names(optimistic[item])}"
+        if outside[item]:
+            text += f"; outside the bound: {names(outside[item])}"
         if one_sided[item]:
             text += f"; timed on one side only or on other clocks: {names(one_sided[item])}"
-        verdict(item, abs(difference) <= TOLERANCE and not one_sided[item], text)
+        verdict(item, not optimistic[item] and not outside[item] and not one_sided[item], text)
 
     return 1 if failed else 0
 

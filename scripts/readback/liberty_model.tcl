@@ -1,13 +1,18 @@
 source scripts/readback/liberty_measure.tcl
 set corner $::env(CORNER)
 set handoff $::env(HANDOFF)
-set liberty $::env(LIBERTY)
+set late $::env(LATE)
+set early $::env(EARLY)
 set wrapper $::env(WRAPPER)
 
-# MODEL AT ONE CORNER
-read_liberty $liberty
+# MODELS AT ONE CORNER
+# The late model serves the max (setup) analysis and the early one the min (hold) analysis.
+read_liberty -max $late
 set cell [get_lib_cells -quiet */pavia_efe]
-if {[llength $cell] != 1} { error "$liberty has no cell pavia_efe" }
+if {[llength $cell] != 1} { error "$late has no cell pavia_efe" }
+read_liberty -min $early
+set cells [get_lib_cells -quiet */pavia_efe]
+if {[llength $cells] != 2} { error "$early has no cell pavia_efe of its own" }
 
 # WRAPPER
 # Every pin of the model is tied to a top port of the same name, so that the constraints find the ports that
@@ -49,6 +54,13 @@ link_design pavia_efe_model
 
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
+
+# DERATE OF THE MODEL
+# The models' arcs hold the block's own on-chip variation, so the chip times the cell with a derate of 1.0 on
+# its delays and checks, whatever derate its own cells take. The read-back does exactly that.
+foreach type {cell_delay cell_check} {
+  foreach side {early late} { set_timing_derate -$type -$side 1.0 $cells }
+}
 
 report_worst_slack -max
 report_worst_slack -min

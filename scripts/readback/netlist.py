@@ -99,12 +99,11 @@ def main():
         print(f"FAIL ports: cannot read the views: {error}")
         return 1
 
-    # Supplies are left out, because the netlist has no supply ports. OpenROAD writes them into the Liberty as
-    # plain input pins, so a Liberty pin that the LEF marks as a supply is dropped too.
+    # Supplies are left out, because the netlist has no supply ports: the LEF's POWER and GROUND pins and the
+    # Liberty's pg_pin groups. A supply written into the Liberty as a plain pin stays in, and fails.
     supplies = sorted(name for name, pin in macro["pins"].items() if pin["use"] in ("POWER", "GROUND"))
     lef_pins = {name: pin["direction"] for name, pin in macro["pins"].items() if name not in supplies}
-    liberty_pins = {name: direction for name, direction in liberty_pins.items()
-                    if name not in supplies and name not in liberty_supplies}
+    liberty_pins = {name: direction for name, direction in liberty_pins.items() if name not in liberty_supplies}
 
     faults = compare("LEF", ports, lef_pins) + compare("Liberty", ports, liberty_pins)
     widths = {}

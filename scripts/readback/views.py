@@ -85,7 +85,7 @@ LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[A-Za-z0-9_.+\-\[\]!*/$]+|[(){}:;
 
 
 def read_liberty_groups(path):
-    """Group tree of a Liberty file as nested dicts: type, names, attributes and groups."""
+    """Group tree of a Liberty file as nested dicts: type, names, attributes, complex attributes and groups."""
     with open(path) as handle:
         text = handle.read()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
@@ -141,16 +141,19 @@ def read_liberty_groups(path):
                 take(")")
                 if tokens[position][0] == "{":
                     take("{")
-                    child = {"type": name, "names": arguments, "attributes": {}, "groups": []}
+                    child = {"type": name, "names": arguments, "attributes": {}, "complex": {}, "groups": []}
                     body(child)
                     take("}")
                     group["groups"].append(child)
-                elif tokens[position][0] == ";":
-                    take(";")
+                else:
+                    # A complex attribute, such as an index or a unit.
+                    group["complex"].setdefault(name, []).append(arguments)
+                    if tokens[position][0] == ";":
+                        take(";")
             else:
                 raise ViewError(f"{path}:{name_line}: cannot read the statement at {name!r}")
 
-    top = {"type": "", "names": [], "attributes": {}, "groups": []}
+    top = {"type": "", "names": [], "attributes": {}, "complex": {}, "groups": []}
     tokens[-1] = ("}", line)
     try:
         body(top)
@@ -162,7 +165,7 @@ def read_liberty_groups(path):
 
 
 def liberty_cell_pins(path, cell_name):
-    """Bit-level pins of one cell as {name: direction}, and the names of its pg_pin groups."""
+    """Bit-level pins of one cell as {name: direction}, and its pg_pin groups as {name: pg_type}."""
     top = read_liberty_groups(path)
     libraries = [group for group in top["groups"] if group["type"] == "library"]
     if len(libraries) != 1:
@@ -181,10 +184,11 @@ def liberty_cell_pins(path, cell_name):
         raise ViewError(f"{path} holds {len(cells)} cells named {cell_name}")
 
     pins = {}
-    supplies = []
+    supplies = {}
     for group in cells[0]["groups"]:
         if group["type"] == "pg_pin":
-            supplies += group["names"]
+            for name in group["names"]:
+                supplies[name] = group["attributes"].get("pg_type")
         elif group["type"] == "pin":
             for name in group["names"]:
                 pins[name] = group["attributes"].get("direction")
