@@ -22,7 +22,7 @@ if {$count > 1} {
     set box [$inst getBBox]
     set index [expr {int(([$box xMin] - $stripe_min) / $slice)}]
     if {$index < 0 || $index > 31} continue
-    dict incr area $index [expr {[$box dx] * [$box dy] / 1000}]
+    dict incr area $index [expr {[$box getDX] * [$box getDY] / 1000}]
   }
   set densest [lindex [lsort -stride 2 -index 1 -integer -decreasing $area] 0]
   set slice_min [expr {round($stripe_min + $densest * $slice)}]
@@ -50,14 +50,23 @@ dict for {row cells} $rows {
         distance [list [expr {[$shape xMin] - $x_min}] [expr {$x_max - [$shape xMax]}]] {
       if {$gap < $width} continue
       set neighbour [lindex [lindex $cells [expr {$side eq "left" ? $index - 1 : $index + 1}]] 2]
-      lappend candidates [list $distance [$inst getName] $inst $side $neighbour $row]
+      # The neighbour needs a signal input for the new cell to buffer.
+      set load ""
+      foreach iterm [$neighbour getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          set load $iterm
+          break
+        }
+      }
+      if {$load eq ""} continue
+      lappend candidates [list $distance [$inst getName] $inst $side $neighbour $row $load]
     }
   }
 }
 set chosen {}
 set used [dict create]
 foreach candidate [lsort -integer -index 0 $candidates] {
-  lassign $candidate distance name victim side neighbour row
+  lassign $candidate distance name victim side neighbour row load
   set gap_key [list $row [expr {$side eq "left" ? [[$victim getBBox] xMin] : [[$victim getBBox] xMax]}]]
   if {[dict exists $used $victim] || [dict exists $used $neighbour] || [dict exists $used $gap_key]} continue
   dict set used $victim 1
@@ -77,17 +86,10 @@ global_route -start_incremental
 set planted_nets {}
 set number 0
 foreach candidate $chosen {
-  lassign $candidate distance name victim side neighbour row
+  lassign $candidate distance name victim side neighbour row load
   incr number
   puts [format "Victim pin %s/D, %.3f um from its %s edge, net %s" $name [microns $distance] $side \
     [[[$victim findITerm D] getNet] getName]]
-  set load ""
-  foreach iterm [$neighbour getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { set load $iterm; break }
-  }
-  if {$load eq ""} {
-    error "neighbour [$neighbour getName] has no signal input"
-  }
   set box [$victim getBBox]
   set x [expr {$side eq "left" ? [$box xMin] - $width : [$box xMax]}]
   set before [dict create]

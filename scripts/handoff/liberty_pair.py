@@ -254,7 +254,11 @@ def write_model(side, args, library, cell, arcs, measured, templates):
         out(depth + 1, f"direction : {attributes['direction']};")
         if attributes.get("clock") == "true":
             out(depth + 1, "clock : true;")
-        out(depth + 1, f"capacitance : {float(attributes.get('capacitance', 0)):.4f};")
+        # An input keeps the skeleton's capacitance, the load of the block's net on the chip's driver. An output
+        # gets none: the block's own wire from its driver to the pin is inside the clock-to-output tables, which
+        # are indexed by the load outside the pin, and a pin capacitance would count that wire a second time.
+        capacitance = float(attributes.get("capacitance", 0)) if attributes["direction"] == "input" else 0.0
+        out(depth + 1, f"capacitance : {capacitance:.4f};")
         if power:
             out(depth + 1, f"related_power_pin : {power[0]};")
         if ground:

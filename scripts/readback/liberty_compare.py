@@ -68,12 +68,20 @@ def output_bounds(path):
                     for table in timing["groups"]:
                         if table["type"] not in ("cell_rise", "cell_fall"):
                             continue
-                        slews = [float(value) for value in table["complex"]["index_1"][0][0].split(",")]
-                        loads = [float(value) for value in table["complex"]["index_2"][0][0].split(",")]
-                        row = [float(value) for value in table["complex"]["values"][0][0].split(",")]
-                        if slews[0] != 0.0 or len(row) != len(loads) or len(loads) < 3:
-                            raise ViewError(f"pin {pin['names'][0]}: {table['type']} is not a table over a clock "
-                                            "transition from 0 ps and at least three loads")
+                        indices = table["complex"]
+                        row = [float(value) for value in indices["values"][0][0].split(",")]
+                        if "index_2" in indices:
+                            slews = [float(value) for value in indices["index_1"][0][0].split(",")]
+                            loads = [float(value) for value in indices["index_2"][0][0].split(",")]
+                            if slews[0] != 0.0:
+                                raise ViewError(f"pin {pin['names'][0]}: {table['type']} has no clock transition "
+                                                "of 0 ps")
+                        else:
+                            # A table over the load alone, as write_timing_model writes it.
+                            loads = [float(value) for value in indices["index_1"][0][0].split(",")]
+                        if len(row) != len(loads) or len(loads) < 3:
+                            raise ViewError(f"pin {pin['names'][0]}: {table['type']} is not a table over at least "
+                                            "three loads")
                         divided = [((row[k + 1] - row[k]) / (loads[k + 1] - loads[k])
                                     - (row[k] - row[k - 1]) / (loads[k] - loads[k - 1])) / (loads[k + 1] - loads[k - 1])
                                    for k in range(1, len(loads) - 1)]
