@@ -104,6 +104,12 @@ cell with a derate of 1.0 on its delays and checks, whatever derate the chip's o
 
 A chip-wide ``set_timing_derate`` without these lines would derate the block a second time.
 
+The clock pin's transition matters: from 0 to 40 ps it makes every output 3.7 to 7.5 ps later at SS (1.5 to
+3.7 ps at FF), raises the inputs' hold requirements by 3.9 to 7.5 ps and lowers their setup requirements by 3.7 to
+6.9 ps, since the block's first clock buffer slows down (release 1.1.2's models). At SS the early and late arrivals
+at ``res_tvalid`` are 468.9 and 687.2 ps (rising, 5.76 fF): a chip's hold check on that output needs the early
+model.
+
 The arcs hold no driving cell at the pins, so the chip's own drivers and loads are timed from the tables. The
 check tables are taken at the constraints' ideal data-input transition; a slower data transition at the chip
 lengthens the block's first stage, which the tables do not hold. Paths through the SRAMs rest on typical-only views

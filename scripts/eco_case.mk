@@ -29,4 +29,20 @@ $(ECO_RECOVERY)/routed.odb: $(ECO_RECOVERY)/planted.odb scripts/eco_case/route.t
 		$(OPENROAD) scripts/eco_case/route.tcl 2>&1 | tee $(ECO_RECOVERY)/route.log; exit $${PIPESTATUS[0]}
 
 eco-case-recovery: $(ECO_RECOVERY)/routed.odb
-.PHONY: eco-case eco-case-recovery
+
+# ECO ROUND CASE
+# The ECO stage's hold repair on the routed database at a 12 ps margin, legalized without free sites beside the
+# new cells (scripts/eco_case/plant_round.tcl), then routed by the same recovering route.
+ECO_ROUND := build/eco_case_round
+
+$(ECO_ROUND)/planted.odb: $(BUILD)/5_2_route.odb scripts/eco_case/plant_round.tcl flow/common.tcl
+	@mkdir -p $(ECO_ROUND)
+	$(STAGE_ENV) INPUT=$< OUTPUT=$@ /usr/bin/time -f 'Elapsed %e s, peak %M kB' \
+		$(OPENROAD) scripts/eco_case/plant_round.tcl 2>&1 | tee $(ECO_ROUND)/plant.log; exit $${PIPESTATUS[0]}
+
+$(ECO_ROUND)/routed.odb: $(ECO_ROUND)/planted.odb scripts/eco_case/route.tcl flow/eco_route.tcl
+	$(STAGE_ENV) INPUT=$< OUTPUT=$@ REPORTS=$(ECO_ROUND) /usr/bin/time -f 'Elapsed %e s, peak %M kB' \
+		$(OPENROAD) scripts/eco_case/route.tcl 2>&1 | tee $(ECO_ROUND)/route.log; exit $${PIPESTATUS[0]}
+
+eco-case-round: $(ECO_ROUND)/routed.odb
+.PHONY: eco-case eco-case-recovery eco-case-round

@@ -1,10 +1,20 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 load_stage
-set new_master BUFx2_ASAP7_75t_L
-set width [[[ord::get_db] findMaster $new_master] getWidth]
-
-set count [expr {[info exists ::env(PLANT_COUNT)] ? $::env(PLANT_COUNT) : 1}]
+proc plant_setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+# How many cells, of which masters (used in turn), against which pins of which cells.
+set count [plant_setting PLANT_COUNT 1]
+set new_masters [plant_setting PLANT_MASTERS BUFx2_ASAP7_75t_L]
+set victim_masters [plant_setting PLANT_VICTIMS SDFHx1_ASAP7_75t_L]
+set victim_pins [plant_setting PLANT_PINS D]
+set width 0
+foreach master $new_masters {
+  set found [[ord::get_db] findMaster $master]
+  if {$found eq "NULL"} { error "no master $master" }
+  set width [expr {max($width, [$found getWidth])}]
+}
 
 # VICTIM PINS
 # The D pin of a scan flop that lies closest to its cell's edge, with a free gap on that side wide enough for the
@@ -39,15 +49,24 @@ dict for {row cells} $rows {
   set cells [lsort -integer -index 0 $cells]
   for {set index 1} {$index < [llength $cells] - 1} {incr index} {
     lassign [lindex $cells $index] x_min x_max inst
-    if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_L"} continue
+    if {[[$inst getMaster] isBlock] || ![string match $victim_masters [[$inst getMaster] getName]]} continue
     if {$slice_min ne "" && ($x_min < $slice_min || $x_max > $slice_max)} continue
-    set pin [$inst findITerm D]
-    if {[$pin getNet] eq "NULL" || [[$pin getNet] getWire] eq "NULL"} continue
-    set shape [$pin getBBox]
+    # The routed input pins named by PLANT_PINS, and their distance to each edge of the cell.
+    set left_distance ""
+    set right_distance ""
+    foreach pin [$inst getITerms] {
+      if {![$pin isInputSignal] || ![string match $victim_pins [[$pin getMTerm] getName]]} continue
+      if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "SIGNAL" || [[$pin getNet] getWire] eq "NULL"} continue
+      set shape [$pin getBBox]
+      set left [expr {[$shape xMin] - $x_min}]
+      set right [expr {$x_max - [$shape xMax]}]
+      if {$left_distance eq "" || $left < $left_distance} { set left_distance $left }
+      if {$right_distance eq "" || $right < $right_distance} { set right_distance $right }
+    }
+    if {$left_distance eq ""} continue
     set left_gap [expr {$x_min - [lindex $cells [expr {$index - 1}] 1]}]
     set right_gap [expr {[lindex $cells [expr {$index + 1}] 0] - $x_max}]
-    foreach side {left right} gap [list $left_gap $right_gap] \
-        distance [list [expr {[$shape xMin] - $x_min}] [expr {$x_max - [$shape xMax]}]] {
+    foreach side {left right} gap [list $left_gap $right_gap] distance [list $left_distance $right_distance] {
       if {$gap < $width} continue
       set neighbour [lindex [lindex $cells [expr {$side eq "left" ? $index - 1 : $index + 1}]] 2]
       # The neighbour needs a signal input for the new cell to buffer.
@@ -88,8 +107,10 @@ set number 0
 foreach candidate $chosen {
   lassign $candidate distance name victim side neighbour row load
   incr number
-  puts [format "Victim pin %s/D, %.3f um from its %s edge, net %s" $name [microns $distance] $side \
-    [[[$victim findITerm D] getNet] getName]]
+  set new_master [lindex $new_masters [expr {($number - 1) % [llength $new_masters]}]]
+  set width [[[ord::get_db] findMaster $new_master] getWidth]
+  puts [format "Victim %s (%s), input pin %.3f um from its %s edge" $name [[$victim getMaster] getName] \
+    [microns $distance] $side]
   set box [$victim getBBox]
   set x [expr {$side eq "left" ? [$box xMin] - $width : [$box xMax]}]
   set before [dict create]

@@ -1,0 +1,59 @@
+ECO 9: planted cases for the ECO stage's recovering route
+=========================================================
+
+The ECO stage routes its changes with ``route_with_recovery`` (``flow/eco_route.tcl``): an incremental detailed
+route that, when it stops on a pin without an access point (DRT-1231), releases the wires around the pin and routes
+again (reaches of 1, 3 and 6 um), and that removes every signal wire for a whole-block route after the last pass or
+after a pass that ends with markers. Run eco-8 saw a recovery pass get past DRT-1231 and end with 470 markers; the
+escalation to the whole-block route had never run. This record holds the planted cases built to make the first
+pass need the recovery. Every case ran on the routed databases of this session's rebuild of release 1.1.1 (commit
+``edd8ea3`` and later, ``make gds`` from an empty build folder, whose ``6_final.v`` and ``6_final.def`` have release
+1.1.1's SHA-256), at 8 threads, one route at a time.
+
+Case 1: forty unpadded cells against routed D pins
+--------------------------------------------------
+
+``make eco-case-recovery`` (``scripts/eco_case/plant.tcl`` with ``PLANT_COUNT=40``) takes the ECO stage's routed
+database, finds the densest of the 32 lane slices by cell area (slice 24, x 126.70 to 131.89 um), and puts a
+``BUFx2`` flush against each of the forty scan flops there whose routed ``D`` pin lies nearest a cell edge with a
+free gap beside it (all 0.284 um from the left edge), each buffering an input of the cell across the gap. The new
+cells get no free site beside them. Eighty nets lose their wires.
+
+::
+
+    Densest lane slice: 24, x 126.70 to 131.89 um
+    Planted cells: 40, nets without wires: 80
+    Signal nets without wires before the route: 80
+    [INFO DRT-0199]   Number of violations = 177.     (iteration 0)
+    [INFO DRT-0199]   Number of violations = 6.       (iteration 1)
+    [INFO DRT-0199]   Number of violations = 3.       (iteration 2)
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO route: pass 0 routed in 1106 s with 0 markers left
+    worst slack max 57.36      (after extraction, slow corner)
+    worst slack min 9.81       (fast corner, functional mode)
+    Elapsed 1194.55 s, peak 25634872 kB
+
+The first pass routed clean, so the recovery passes did not run. Setup after the route is +57.4 ps against
++57.7 ps on the routed database before the planting.
+
+Pin-access screen
+-----------------
+
+Since a full route takes about 20 minutes, plantings were screened with OpenROAD's ``pin_access`` alone (3 to 6
+minutes, 1.8 GB), counting the signal pins that end without a preferred access point. The screen ran as an
+uncommitted script whose text is now ``scripts/eco_case/access_screen.tcl`` (with ``PLANT_COUNT=200
+PLANT_VICTIMS='*' PLANT_PINS='*'`` and, for the second row, ``PLANT_MASTERS``; on a planted database without
+them). No planting left a pin without one:
+
+=======================================================================  ======  ====================
+planting                                                                 cells   pins without access
+=======================================================================  ======  ====================
+case 1 as routed above                                                   40      0 of 225,918
+``BUFx2`` against the nearest routed input pin of any cell               200     0 of 226,238
+``BUFx12f``, ``BUFx4``, ``BUFx2``, ``BUFx6f`` in turn, same victims       200     0 of 226,238
+case 2 below (ECO hold repair without free sites)                        451     0 of 226,398
+=======================================================================  ======  ====================
+
+The screen counts the access points of the unique instances. The stop of run eco-8 came in a later optimization
+iteration, on a net that had kept its wires, so an instance whose row pattern fails may still show a preferred
+access point here; the screen does not rule a stop out.

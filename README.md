@@ -14,15 +14,19 @@ ten SRAMs along the north edge (the set table `u_tset` in the south-east), the 3
 the units' regions and the pin edges. The units of logic cells without a hierarchical name are inferred from their
 neighbours.
 
-**Status: release 1.1.1, signed off, every target met.** Release 1.1.1 is the layout of run signoff-7, made by
-`make signoff` in a fresh clone of commit `d708abd` from an empty build folder: SIGNOFF PASS with nothing pending,
-and `signoff run --release` PASS. The same clone ran the project's checks, the hand-off views and their read-back
-(`runs/release-1.1.1.rst`). It cuts the hold buffers of release 1.0 at their cause: 2,906 hold buffers (211.9 um2)
-against 10,860 (791.7 um2), 26.8% as cells and as area, and each class at most half of release 1.0's (functional
-only 43.3%). Release 1.1 (commit `8f4553e`, run signoff-6) met the total but not the functional-only class (58.3%).
-Main differs from commit `d708abd` only in documents, comments of `flow/cts.tcl` and the cell-kind count
-(`make cell-kinds`), which the flow does not run. Routed figures below are from run signoff-7 unless a row names
-another run; bench figures are from commit `c804530`.
+**Status: release 1.1.2, signed off, every target met.** Release 1.1.2 is release 1.1.1's layout with new
+timing views: `make signoff` in a fresh clone of commit `4a05c16` from an empty build folder (run signoff-8) gave
+SIGNOFF PASS with nothing pending and the same `6_final.v` and `6_final.def` as release 1.1.1, and `signoff run
+--release` passed. Each corner now has an early and a late timing model (`pavia_efe_<corner>_early.lib` for hold,
+read with `read_liberty -min`; `pavia_efe_<corner>_late.lib` for setup, with `-max`), whose arcs are the block's
+own earliest and latest figures with its on-chip variation inside, and whose supplies are `pg_pin` groups. The
+Liberty read-back, which failed on the early clock-to-output since release 1.0, passes at SS, TT and FF with every
+arc within its interpolation bound (`runs/release-1.1.2.rst`). The layout, and so every routed figure below, is
+that of release 1.1.1 (run signoff-7), which cut the hold buffers of release 1.0 at their cause: 2,906 hold buffers
+(211.9 um2) against 10,860 (791.7 um2), 26.8% as cells and as area, each class at most half of release 1.0's.
+Main differs from commit `4a05c16` in documents and run records, and in the planted ECO cases
+(`scripts/eco_case/`, run eco-9), which the flow does not run. Routed figures below are from run signoff-8 (equal
+to signoff-7's) unless a row names another run; bench figures are from commit `c804530`.
 
 | release | commit | run | what it is |
 |---|---|---|---|
@@ -30,6 +34,7 @@ another run; bench figures are from commit `c804530`.
 | 1.0.1 | `aa1a490` | signoff-5 | release 1.0's layout with hand-off constraints that load without the sign-off install; buildable from its commit |
 | 1.1 | `8f4553e` | signoff-6 | hold buffers cut at their cause, core one step of eight rows lower; functional-only hold class missed |
 | 1.1.1 | `d708abd` | signoff-7 | release 1.1 with the SRAM clock fed one tree level higher; every hold class at most half of release 1.0's |
+| 1.1.2 | `4a05c16` | signoff-8 | release 1.1.1's layout with early and late timing models at each corner and supply pins in them |
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -68,13 +73,24 @@ Closed:
   fill, GDS and hand-off views.
 - The project's own checks (`make checks`): SLVT share, outline and utilization, pins, slices, the four-state reset
   simulation and the scan shift simulation, each seen to fail on its bad inputs (`make checks-bad`, release 1.1.1).
-- SIGNOFF PASS from a clean checkout for releases 1.0 (signoff-4), 1.0.1 (signoff-5), 1.1 (signoff-6) and 1.1.1
-  (signoff-7).
+- SIGNOFF PASS from a clean checkout for releases 1.0 (signoff-4), 1.0.1 (signoff-5), 1.1 (signoff-6), 1.1.1
+  (signoff-7) and 1.1.2 (signoff-8).
 - Hand-off views written from the final database (`make handoff`) and read back by tools (`make readback`): the LEF
   in OpenROAD against the routed database, the GDS in KLayout, the netlist's ports against the LEF and Liberty, each
-  corner's Liberty in OpenSTA against the netlist with its SPEF, and the written constraints in OpenSTA without the
-  sign-off install at SS and FF against the source modes (`make readback-sdc`). Every read-back fails on its bad
-  inputs (`make readback-bad`, 26 cases, release 1.1.1).
+  corner's pair of timing models in OpenSTA against the netlist with its SPEF, and the written constraints in
+  OpenSTA without the sign-off install at SS and FF against the source modes (`make readback-sdc`). Every read-back
+  fails on its bad inputs (`make readback-bad`, 30 cases, release 1.1.2).
+- Timing models that are safe at the chip (release 1.1.2): an early and a late model at each corner, measured on the
+  block with its derates in place (`flow/handoff_arcs.tcl`) and written by `scripts/handoff/liberty_pair.py`, with
+  clock-to-output tables over the clock pin's transition and the output load, setup and hold tables over the clock
+  pin's transition, and VDD and VSS as `pg_pin` groups with the corner's `voltage_map`. The chip times the model's
+  cell with a derate of 1.0 (integration notes, Timing models). The Liberty read-back times each pair that way and
+  bounds every arc by its table interpolation, derived in `scripts/readback/liberty_compare.py`; an optimistic arc
+  fails at any size over 1 ps; pins and supply pins are held to the LEF's.
+- The hand-off sessions, the Liberty read-back's netlist session and `make analysis`'s stage sessions read the
+  constraints after the parasitics, so that each port delay's reference register is picked on extracted wires as at
+  sign-off. The path from `scan_in[6]` to the first chain flop's `SI`, which `make analysis` timed at -1.7 ps at FF
+  on release 1.1.1, now times at +3.31 ps, as at sign-off (`runs/release-1.1.2.rst`, Measurements).
 - The ECO stage's detailed route recovers from a lost pin access point (DRT-1231) by rerouting the nets around the
   pin in up to three passes, and fails on markers left after the whole-block route (`flow/eco_route.tcl`, run eco-8).
 - Measurements on the release 1.0 database (`runs/analysis-1.rst`, `make analysis`), which named the causes of the
@@ -91,23 +107,18 @@ Closed:
 
 Open:
 
-- The Liberty read-back fails on the models' early clock-to-output, and stays failing: `write_timing_model` keeps
-  only the late arc of each output, so the model's early arrival at `res_tvalid` is 166.3 ps later than the
-  block's at SS in release 1.1.1 (162.5 ps in release 1.1, 143.5 ps in release 1.0.1), and four outputs are over the 50 ps tolerance. Setup,
-  hold and late clock-to-output agree within the tolerance at every corner. The integration notes ask for hold on
-  those outputs from the netlist and SPEF.
+- The timing models' setup and hold tables are over the clock pin's transition only, taken at the constraints'
+  ideal data-input transition; a slower data transition at the chip lengthens the block's first stage, which the
+  tables do not hold. Releases up to 1.1.1 shipped single-arc models whose early clock-to-output was up to 166.3 ps
+  late (integration notes, Known limits).
 - The macros' timing views are typical only, so paths through them are estimates at SS and FF, and their power
   is what Liberty states.
 - The DRC deck runs on a sample of the die's 10 um windows; the rest of the die was not checked.
 - The ECO stage's bounded recovery is shown only in part (run eco-8): its escalation to the whole-block route was not
   run end to end. The ECO stages of releases 1.1 and 1.1.1 routed clean in their first pass.
-- The flow's stage sessions read the constraints before the parasitics, so each port delay's reference register is
-  picked on estimated wires and can arrive some ps away from sign-off's. On release 1.1.1, `make analysis`, which
-  reads them in the same order, times three scan input paths under zero at FF (worst -1.7 ps at `scan_in[6]`),
-  which sign-off and a session that reads the constraints after the SPEF time at +3.3 ps, the block's worst hold
-  (`runs/release-1.1.1.rst`, Measurements). The flow's reading order was not changed. `make analysis` and
-  `make eco-case` ran on release 1.1.1, not on 1.1.
-- The timing models list VDD and VSS as plain input pins.
+- The flow's stage sessions still read the constraints before the parasitics, so each port delay's reference
+  register is picked on estimated wires and can arrive some ps away from sign-off's. Changing the order can change
+  the layout, so it waits for the next layout release.
 
 ## Testbench
 
@@ -149,9 +160,9 @@ flat, so sign-off's timing of the one level is the flat timing and no separate f
 | `make place` | synthesis and the physical stages through detailed placement, one database a stage under `build/flow/` |
 | `make report` | placed timing, slack by unit, congestion and the layout picture |
 | `make stitch cts route final gds` | the back-end stages, one database each |
-| `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDCs in `build/handoff/` |
+| `make handoff` | GDS, LEF, early and late Liberty and SPEF at SS, TT and FF, netlist and SDCs in `build/handoff/` |
 | `make readback` / `make readback-bad` | each hand-off view read back by a tool (`readback-sdc` for the constraints), and their bad inputs |
-| `make eco-case` | the planted ECO case: one new cell against a routed pin, routed by the ECO stage's recovering route |
+| `make eco-case` / `eco-case-recovery` / `eco-case-round` | planted ECO cases routed by the ECO stage's recovering route: one new cell against a routed pin, forty unpadded cells against routed D pins, and the ECO stage's hold repair at 12 ps legalized without free sites (`runs/eco-9.rst`) |
 | `make analysis` / `make hold-cells` | the measurements of `runs/analysis-1.rst` on `build/flow`, and the hold-cell count alone |
 | `make cell-kinds` / `make cell-kinds-bad` | the routed cells of the final database by kind (specification, Size), and its bad inputs |
 | `make picture` | the floorplan picture of the final database |
