@@ -88,12 +88,13 @@ $(HANDOFF)/pavia_efe_%_late.lib: $(BUILD)/6_final.odb $(BUILD)/views_source.sdc 
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(STAGE_ENV) INPUT=$< CORNER=$* HANDOFF=$(HANDOFF) WORK=$(HANDOFF_WORK) VIEWS_SDC=$(BUILD)/views_source.sdc \
 		$(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_$*.log; exit $${PIPESTATUS[0]}
+	@def=$$(sha256sum $(BUILD)/6_final.def | cut -c1-64); commit=$$(git rev-parse --short=12 HEAD); \
+	if git status --porcelain -- flow scripts constraints | grep -q .; then commit="$$commit with uncommitted changes"; fi; \
+	libraries="with this corner's kit libraries,"; \
+	views="the parasitics of pavia_efe_$*.spef and the constraints of views.sdc."; \
 	python3 scripts/handoff/liberty_pair.py write --skeleton $(HANDOFF_WORK)/pavia_efe_$*.skeleton.lib \
 		--arcs $(HANDOFF_WORK)/pavia_efe_$*.arcs.tsv --early $(HANDOFF)/pavia_efe_$*_early.lib --late $@ \
-		--source "Timing model of pavia_efe at the $* corner, from the final database (6_final.def SHA-256\n$$(sha256sum \
-		$(BUILD)/6_final.def | cut -c1-64)) at commit $$(git rev-parse --short=12 HEAD)$$(git status --porcelain -- \
-		flow scripts constraints | grep -q . && echo ' with uncommitted changes'), with this corner's kit libraries,\nthe \
-		parasitics of pavia_efe_$*.spef and the constraints of views.sdc."
+		--source "Timing model of pavia_efe at the $* corner, from the final database (6_final.def SHA-256\n$$def) at commit $$commit, $$libraries\n$$views"
 
 $(HANDOFF)/pavia_efe_%_early.lib: $(HANDOFF)/pavia_efe_%_late.lib ;
 $(HANDOFF)/pavia_efe_%.spef: $(HANDOFF)/pavia_efe_%_late.lib ;

@@ -39,3 +39,5 @@ release-1.1,5e4897a,signoff-6 database with --release (SIGNOFF PASS) and every v
 hold-5,5e4897a,release 1.1 stitched database with the macro clock fed three levels up; routed and ECO (2906 hold cells; not signed off),57.5,0.0,9.9,0,0,-
 signoff-7,5e4897a,clean-checkout make signoff at d708abd (SIGNOFF PASS; 2906 hold cells against 10860),78.7,0.0,3.3,0,0,12860.3
 release-1.1.1,5e4897a,signoff-7 database with --release (SIGNOFF PASS) and every view read back (Liberty early clock-to-output a listed miss),78.7,0.0,3.3,0,0,12860.3
+signoff-8,5e4897a,clean-checkout make signoff at 4a05c16 (SIGNOFF PASS; release 1.1.1's 6_final.v and 6_final.def),78.7,0.0,3.3,0,0,12860.3
+release-1.1.2,5e4897a,signoff-8 database with --release (SIGNOFF PASS); early and late timing models read back at every corner with no arc outside its bound,78.7,0.0,3.3,0,0,12860.3

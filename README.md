@@ -38,25 +38,25 @@ to signoff-7's) unless a row names another run; bench figures are from commit `c
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +78.7 ps SS, +223.3 ps TT, +291.6 ps FF; TNS 0 | signoff-7 |
-| core clock hold | 10 ps uncertainty | +7.3 ps SS, +6.1 ps TT, +3.3 ps FF; shift mode the same | signoff-7 |
-| APB clock | 100 MHz, asynchronous, 300 ps uncertainty | no miss on pclk paths | signoff-7 |
+| core clock setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +78.7 ps SS, +223.3 ps TT, +291.6 ps FF; TNS 0 | signoff-8 |
+| core clock hold | 10 ps uncertainty | +7.3 ps SS, +6.1 ps TT, +3.3 ps FF; shift mode the same | signoff-8 |
+| APB clock | 100 MHz, asynchronous, 300 ps uncertainty | no miss on pclk paths | signoff-8 |
 | layer time | at most 74 cycles | 71 cycles (`bench_layer_cycles`) | bench, workload run |
 | frame time | max(ceil(2048/G), 296 I + 80) | 0 cycles over (`bench_frame_excess_cycles`) | bench, workload run |
-| bit-exact results | records, beats, counters, accumulator equal the model | all 10 bench runs pass on the RTL, the synthesized and the final netlist | signoff-7 bench, gatesim |
-| SLVT share | at most 32% of cells | 0.16% of 62,362 | `make check-slvt`, signoff-7 |
-| utilization | 54% routed | 53.07% | `make check-outline`, signoff-7 |
-| outline | about 2:1, long edge south; die at most 26,800 um2 | core 221.4 x 110.16 um (2.01), die 25,840 um2 | `make check-outline`, signoff-7 |
-| pins | south streams in hub order, APB, clocks, resets and scan west | pass | `make check-pins`, signoff-7 |
-| bit slices | every scripted lane register in its band | pass, 7,866 registers | `make check-slices`, signoff-7 |
-| routing layers | signals on M1 to M7 | no router, DRC or LVS marker | signoff-7 |
-| static IR drop | 2.5% per rail | VDD 1.39%, VSS 1.92% at 71.4 mW (TT, workload) | signoff-7 |
-| placed cells | about 50,000 (ceiling 100,000) | 62,362 routed with 2,906 hold buffers, 58,043 synthesized, G = 3 (specification, Size) | signoff-7 |
-| hold buffers (target of release 1.1) | at most half of release 1.0's by class, as cells and area | scan only 302 (8.9%), both 0, functional only 2,604 (43.3%), total 2,906 (26.8%) | `make hold-cells`, signoff-7 |
-| clock tree | port skew within 50 ps | port skew 40.5 ps SS; clk skew over the flops 108.4 ps | signoff-7 |
-| clock slew | 60 ps at TT | 52.5 ps | signoff-7 |
-| data slew | 320 ps | 288.3 ps at SS | signoff-7 |
-| TT power | report against release 1.0 | 71.36 mW (clock 5.97, internal 62.72, switching 7.27, leakage 1.38), release 1.0 72.83 mW | signoff-7, signoff-4 |
+| bit-exact results | records, beats, counters, accumulator equal the model | all 10 bench runs pass on the RTL, the synthesized and the final netlist | signoff-8 bench, gatesim |
+| SLVT share | at most 32% of cells | 0.16% of 62,362 | `make check-slvt`, signoff-8 |
+| utilization | 54% routed | 53.07% | `make check-outline`, signoff-8 |
+| outline | about 2:1, long edge south; die at most 26,800 um2 | core 221.4 x 110.16 um (2.01), die 25,840 um2 | `make check-outline`, signoff-8 |
+| pins | south streams in hub order, APB, clocks, resets and scan west | pass | `make check-pins`, signoff-8 |
+| bit slices | every scripted lane register in its band | pass, 7,866 registers | `make check-slices`, signoff-8 |
+| routing layers | signals on M1 to M7 | no router, DRC or LVS marker | signoff-8 |
+| static IR drop | 2.5% per rail | VDD 1.39%, VSS 1.92% at 71.4 mW (TT, workload) | signoff-8 |
+| placed cells | about 50,000 (ceiling 100,000) | 62,362 routed with 2,906 hold buffers, 58,043 synthesized, G = 3 (specification, Size) | signoff-8 |
+| hold buffers (target of release 1.1) | at most half of release 1.0's by class, as cells and area | scan only 302 (8.9%), both 0, functional only 2,604 (43.3%), total 2,906 (26.8%) | `make hold-cells`, signoff-8 |
+| clock tree | port skew within 50 ps | port skew 40.5 ps SS; clk skew over the flops 108.4 ps | signoff-8 |
+| clock slew | 60 ps at TT | 52.5 ps | signoff-8 |
+| data slew | 320 ps | 288.3 ps at SS | signoff-8 |
+| TT power | report against release 1.0 | 71.36 mW (clock 5.97, internal 62.72, switching 7.27, leakage 1.38), release 1.0 72.83 mW | signoff-8, signoff-4 |
 
 ## What is closed and what is open
 
