@@ -8,8 +8,9 @@ arithmetic in the specification.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/`` from the routed database. Release 1.1.1 takes them from
-the database of run signoff-7 (commit ``d708abd``), release 1.1 from run signoff-6 (commit ``8f4553e``). Release
+``make handoff`` writes the views into ``build/handoff/`` from the routed database. Release 1.1.2 takes them from
+the database of run signoff-8 (commit ``4a05c16``), whose layout equals release 1.1.1's (run signoff-7, commit
+``d708abd``); release 1.1 took them from run signoff-6 (commit ``8f4553e``). Release
 1.0.1 took them from run signoff-5, whose layout equals that of release 1.0 (run signoff-4); it stays buildable
 from commit ``aa1a490``.
 
@@ -44,7 +45,7 @@ Every port delay counts from the clock arrival at one register of the block, whi
 ``-reference_pin``. That register is the one nearest the mean arrival of its clock's registers at all three corners,
 so the port budgets of the interface specification hold at every corner without change. A delay resolved to a number
 at one corner would be wrong at the other by the difference in insertion delay, about 190 ps on ``clk``. The
-reference registers of ``func.sdc`` in release 1.1.1 and their arrivals (late, early) are:
+reference registers of ``func.sdc`` in releases 1.1.1 and 1.1.2 and their arrivals (late, early) are:
 
 =========  ==================================================  ===================  ===================
 clock      reference register                                  SS                   FF
@@ -127,7 +128,7 @@ The block abuts the capture hub on its south edge. The three streams leave the s
 The APB port, resets, clocks and scan sit on the west edge. The hub's own flops must be within the 450 ps port
 budget of the pins, so the hub is expected to register every stream signal next to the abutment.
 
-The block is 225.72 um wide and 114.48 um high (releases 1.1 and 1.1.1; release 1.0 was 116.64 um high, with the same width,
+The block is 225.72 um wide and 114.48 um high (releases 1.1 to 1.1.2; release 1.0 was 116.64 um high, with the same width,
 pin order and connection points). The 16 engines stand side by side along the hub, each with its
 south edge on the hub, so a row of them is about 3.6 mm long. No engine may be mirrored about the vertical axis,
 which would reverse the bit order of its south buses against the hub's. The supply connection points below are in block coordinates and move with the block.
@@ -137,7 +138,7 @@ Clocks and resets
 
 ``clk`` is the core clock at 1.0 GHz and ``pclk`` the APB clock at 100 MHz. They are asynchronous, and the block
 synchronizes every crossing itself. The insertion delay from each clock pin to the block's registers in the final
-database (late arrivals at SS, early ones at FF, run signoff-7, from ``build/flow/reports/clock_6_final.txt``) is:
+database (late arrivals at SS, early ones at FF, run signoff-7, the layout of release 1.1.2 too, from ``build/flow/reports/clock_6_final.txt``) is:
 
 =========================  ==========================  ==========================
 clock, registers           SS, late (mean, range)      FF, early (mean, range)
@@ -212,7 +213,7 @@ VDD    10.76, 53.96, 97.16, 140.36, 183.56          14.4, 57.6, 100.8
 VSS    29.16, 72.36, 115.56, 158.76, 201.96         14.4, 57.6, 100.8
 =====  ==========================================  ===================
 
-Static drop inside the block is held to 2.5% of each rail when fed from these points. Run signoff-7 gives 1.39% on
+Static drop inside the block is held to 2.5% of each rail when fed from these points. Runs signoff-7 and signoff-8 give 1.39% on
 VDD and 1.92% on VSS at 71.4 mW (TT, the sustained workload's activity), and the chip's share of the drop comes on
 top of it. The estimate counts at least 3 mW for each two-port register file and 2 mW for the
 single-port RAM. Their Liberty views give 5.5 and 2.8 mW at the workload's activity (run signoff-2), so no power is added.
@@ -226,7 +227,10 @@ Known limits
   early arrival at an output could be later than the block's own: up to 166.3 ps at SS on ``res_tvalid`` in
   release 1.1.1 (466.9 ps in the netlist against 633.3 ps in the model), and more than 50 ps on ``cap_tvalid``,
   ``apb_pready`` and ``load_tready``. A chip timed on those models must check hold at the logic that receives these
-  outputs on the netlist with its SPEF. Those models also listed VDD and VSS as plain input pins.
+  outputs on the netlist with its SPEF. Those models held no derate in their arcs, so timed with the chip's
+  derate they were also optimistic for the inputs: by up to 35.5 ps for setup and 22.9 ps for hold at SS on release
+  1.1.1's layout (``runs/release-1.1.2.rst``). They also listed VDD and VSS as plain input pins. Use release
+  1.1.2's models.
 * The setup and hold tables of the timing models are taken at an ideal data-input transition (see Timing models).
 * The code has codewords of weight 4, as the specification states, so a frame can stop on a zero syndrome with
   errors. Such a frame fails and is reported like any other.

@@ -57,3 +57,43 @@ case 2 below (ECO hold repair without free sites)                        451    
 The screen counts the access points of the unique instances. The stop of run eco-8 came in a later optimization
 iteration, on a net that had kept its wires, so an instance whose row pattern fails may still show a preferred
 access point here; the screen does not rule a stop out.
+
+Case 2: the ECO stage's hold repair without free sites
+------------------------------------------------------
+
+``make eco-case-round`` (``scripts/eco_case/plant_round.tcl``) replays what the first ECO round of release 1.0 did:
+the ECO stage's hold repair on the routed database, here at a 12 ps margin instead of the stage's 10 ps so that it
+adds some hundreds of cells, legalized without the free site that the stage now keeps beside each new or resized
+cell. The nets are released as the stage releases them: every net on a changed cell and on the cells within two
+sites of one in its row. On the route stage's database of the rebuild::
+
+    [INFO RSZ-0046] Found 444 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 451 hold buffers.
+    Hold margin 12 ps: cells changed 451, abutting sides 304, cells touched 853, nets rerouted 2005
+    Elapsed 88.44 s, peak 2657540 kB
+
+A first attempt at a 20 ps margin found 10,016 endpoints to repair and was stopped before it inserted any, as far
+larger than an ECO round. The release 1.0 round that stopped on DRT-1231 had changed 358 cells and rerouted 1,662
+nets.
+
+Routed by ``scripts/eco_case/route.tcl``, the same procedure as the ECO stage's route, at 8 threads (the first
+attempt was stopped by a memory guard at 03:43 UTC, in the second iteration, when the release's hand-off sessions
+started beside it; the second attempt ran alone with the release's last commands)::
+
+    Signal nets without wires before the route: 2005
+    [INFO DRT-0199]   Number of violations = 4563.    (iteration 0)
+    [INFO DRT-0199]   Number of violations = 347.
+    [INFO DRT-0199]   Number of violations = 190.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO route: pass 0 routed in 1653 s with 0 markers left
+    worst slack max 57.33      (after extraction, slow corner)
+    worst slack min 11.86      (fast corner, functional mode)
+    Elapsed 1770.26 s, peak 26255204 kB
+
+Again the first pass routed clean: 4,563 violations after the first iteration, none after the seventh. The 451
+cells, 304 of their sides abutting routed cells, did not leave a pin without an access point on this layout, and
+the recovery passes did not run. Hold at the fast corner rose from +5.3 to +11.9 ps, as the repair at 12 ps
+intended; setup stayed at +57.3 ps.

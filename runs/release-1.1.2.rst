@@ -42,7 +42,7 @@ Verdicts
     make hold-cells:        passed: 2,906 hold cells (scan only 302, functional only 2,604), as release 1.1.1
     make cell-kinds:        passed: 53,859 logic, 2,906 hold, 2,043 repair, 2,395 clock, 629 port buffers,
                             530 ties, 62,362 in all, as release 1.1.1
-    make picture:           written
+    make picture:           written, byte for byte equal to runs/release-1.1.1.png
 
 ``signoff/pending`` is empty.
 

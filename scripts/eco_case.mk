@@ -45,4 +45,20 @@ $(ECO_ROUND)/routed.odb: $(ECO_ROUND)/planted.odb scripts/eco_case/route.tcl flo
 		$(OPENROAD) scripts/eco_case/route.tcl 2>&1 | tee $(ECO_ROUND)/route.log; exit $${PIPESTATUS[0]}
 
 eco-case-round: $(ECO_ROUND)/routed.odb
-.PHONY: eco-case eco-case-recovery eco-case-round
+
+# BLOCKED PIN CASE
+# A routed D pin under an M1 obstruction, its net without wires (scripts/eco_case/plant_blocked.tcl): a pin that
+# no pass can reach, to show each step of the recovery and how the stage ends.
+ECO_BLOCKED := build/eco_case_blocked
+
+$(ECO_BLOCKED)/planted.odb: $(BUILD)/5_3_eco.odb scripts/eco_case/plant_blocked.tcl flow/common.tcl
+	@mkdir -p $(ECO_BLOCKED)
+	$(STAGE_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) scripts/eco_case/plant_blocked.tcl 2>&1 | tee $(ECO_BLOCKED)/plant.log; \
+		exit $${PIPESTATUS[0]}
+
+$(ECO_BLOCKED)/routed.odb: $(ECO_BLOCKED)/planted.odb scripts/eco_case/route.tcl flow/eco_route.tcl
+	$(STAGE_ENV) INPUT=$< OUTPUT=$@ REPORTS=$(ECO_BLOCKED) /usr/bin/time -f 'Elapsed %e s, peak %M kB' \
+		$(OPENROAD) scripts/eco_case/route.tcl 2>&1 | tee $(ECO_BLOCKED)/route.log; exit $${PIPESTATUS[0]}
+
+eco-case-blocked: $(ECO_BLOCKED)/routed.odb
+.PHONY: eco-case eco-case-recovery eco-case-round eco-case-blocked

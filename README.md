@@ -7,9 +7,9 @@ offset min-sum decoder decodes each frame, and each failing frame adds its likel
 accumulator and is reported as a 64-bit record and a 2,048-bit error pattern. The block is hardened flat on
 ASAP7 as `pavia_efe`, with a 1.0 GHz core clock at SS, 0.63 V, 100 C, ten SRAM macros and an APB register port.
 
-![floorplan of release 1.1.1](runs/release-1.1.1.png)
+![floorplan of releases 1.1.1 and 1.1.2](runs/release-1.1.1.png)
 
-The picture is the floorplan of release 1.1.1, drawn without wires by `make picture` from the final database: the
+The picture is the floorplan of releases 1.1.1 and 1.1.2 (one layout), drawn without wires by `make picture` from the final database: the
 ten SRAMs along the north edge (the set table `u_tset` in the south-east), the 32 lane register bands under them,
 the units' regions and the pin edges. The units of logic cells without a hierarchical name are inferred from their
 neighbours.
@@ -24,8 +24,9 @@ Liberty read-back, which failed on the early clock-to-output since release 1.0, 
 arc within its interpolation bound (`runs/release-1.1.2.rst`). The layout, and so every routed figure below, is
 that of release 1.1.1 (run signoff-7), which cut the hold buffers of release 1.0 at their cause: 2,906 hold buffers
 (211.9 um2) against 10,860 (791.7 um2), 26.8% as cells and as area, each class at most half of release 1.0's.
-Main differs from commit `4a05c16` in documents and run records, and in the planted ECO cases
-(`scripts/eco_case/`, run eco-9), which the flow does not run. Routed figures below are from run signoff-8 (equal
+Main differs from commit `4a05c16` in documents and run records, in the planted ECO cases (`scripts/eco_case/`,
+run eco-9), which the flow does not run, and in the header comment that `make handoff` writes into the timing
+models (a stray tab removed). Routed figures below are from run signoff-8 (equal
 to signoff-7's) unless a row names another run; bench figures are from commit `c804530`.
 
 | release | commit | run | what it is |
@@ -114,8 +115,10 @@ Open:
 - The macros' timing views are typical only, so paths through them are estimates at SS and FF, and their power
   is what Liberty states.
 - The DRC deck runs on a sample of the die's 10 um windows; the rest of the die was not checked.
-- The ECO stage's bounded recovery is shown only in part (run eco-8): its escalation to the whole-block route was not
-  run end to end. The ECO stages of releases 1.1 and 1.1.1 routed clean in their first pass.
+- The ECO stage's recovery passes have still not run on a real change. Run eco-9 planted forty unpadded cells
+  against routed D pins in the densest lane slice, and replayed the ECO stage's hold repair at 12 ps without free
+  sites (451 cells); both routed clean in their first pass (1,106 and 1,653 s), as did the ECO stages of releases
+  1.1 to 1.1.2, and no screened planting left a pin without an access point. ECO_BLOCKED_SUMMARY
 - The flow's stage sessions still read the constraints before the parasitics, so each port delay's reference
   register is picked on estimated wires and can arrive some ps away from sign-off's. Changing the order can change
   the layout, so it waits for the next layout release.
@@ -162,7 +165,7 @@ flat, so sign-off's timing of the one level is the flat timing and no separate f
 | `make stitch cts route final gds` | the back-end stages, one database each |
 | `make handoff` | GDS, LEF, early and late Liberty and SPEF at SS, TT and FF, netlist and SDCs in `build/handoff/` |
 | `make readback` / `make readback-bad` | each hand-off view read back by a tool (`readback-sdc` for the constraints), and their bad inputs |
-| `make eco-case` / `eco-case-recovery` / `eco-case-round` | planted ECO cases routed by the ECO stage's recovering route: one new cell against a routed pin, forty unpadded cells against routed D pins, and the ECO stage's hold repair at 12 ps legalized without free sites (`runs/eco-9.rst`) |
+| `make eco-case` / `eco-case-recovery` / `eco-case-round` / `eco-case-blocked` | planted ECO cases routed by the ECO stage's recovering route: one new cell against a routed pin, forty unpadded cells against routed D pins, the ECO stage's hold repair at 12 ps legalized without free sites, and a D pin under an M1 obstruction (`runs/eco-9.rst`) |
 | `make analysis` / `make hold-cells` | the measurements of `runs/analysis-1.rst` on `build/flow`, and the hold-cell count alone |
 | `make cell-kinds` / `make cell-kinds-bad` | the routed cells of the final database by kind (specification, Size), and its bad inputs |
 | `make picture` | the floorplan picture of the final database |
