@@ -6,9 +6,9 @@ route that, when it stops on a pin without an access point (DRT-1231), releases 
 again (reaches of 1, 3 and 6 um), and that removes every signal wire for a whole-block route after the last pass or
 after a pass that ends with markers. Run eco-8 saw a recovery pass get past DRT-1231 and end with 470 markers; the
 escalation to the whole-block route had never run. This record holds the planted cases built to make the first
-pass need the recovery. Every case ran on the routed databases of this session's rebuild of release 1.1.1 (commit
-``edd8ea3`` and later, ``make gds`` from an empty build folder, whose ``6_final.v`` and ``6_final.def`` have release
-1.1.1's SHA-256), at 8 threads, one route at a time.
+pass need the recovery. Every case ran on the routed databases of this session's rebuild of release 1.1.1 (``make gds`` from an empty
+build folder, started at commit ``7dc8d5c``; the stage scripts are unchanged since, and its ``6_final.v`` and
+``6_final.def`` have release 1.1.1's SHA-256), at 8 threads, one route at a time.
 
 Case 1: forty unpadded cells against routed D pins
 --------------------------------------------------
@@ -40,9 +40,9 @@ Pin-access screen
 -----------------
 
 Since a full route takes about 20 minutes, plantings were screened with OpenROAD's ``pin_access`` alone (3 to 6
-minutes, 1.8 GB), counting the signal pins that end without a preferred access point. The screen ran as an
-uncommitted script whose text is now ``scripts/eco_case/access_screen.tcl`` (with ``PLANT_COUNT=200
-PLANT_VICTIMS='*' PLANT_PINS='*'`` and, for the second row, ``PLANT_MASTERS``; on a planted database without
+minutes, 1.8 GB), counting the signal pins that end without a preferred access point. The screen ran as
+uncommitted scripts with the steps that ``scripts/eco_case/access_screen.tcl`` now holds (with ``PLANT_COUNT=200
+PLANT_VICTIMS='*' PLANT_PINS='*'`` and, for the third row, ``PLANT_MASTERS``; on a planted database without
 them). No planting left a pin without one:
 
 =======================================================================  ======  ====================
@@ -52,6 +52,7 @@ case 1 as routed above                                                   40     
 ``BUFx2`` against the nearest routed input pin of any cell               200     0 of 226,238
 ``BUFx12f``, ``BUFx4``, ``BUFx2``, ``BUFx6f`` in turn, same victims       200     0 of 226,238
 case 2 below (ECO hold repair without free sites)                        451     0 of 226,398
+case 3 below (a routed D pin under an M1 obstruction)                    0       0 of 225,838
 =======================================================================  ======  ====================
 
 The screen counts the access points of the unique instances. The stop of run eco-8 came in a later optimization
@@ -97,3 +98,34 @@ Again the first pass routed clean: 4,563 violations after the first iteration, n
 cells, 304 of their sides abutting routed cells, did not leave a pin without an access point on this layout, and
 the recovery passes did not run. Hold at the fast corner rose from +5.3 to +11.9 ps, as the repair at 12 ps
 intended; setup stayed at +57.3 ps.
+
+Case 3: a routed pin under an obstruction
+-----------------------------------------
+
+Since no real planting made the first pass stop, ``make eco-case-blocked`` (``scripts/eco_case/plant_blocked.tcl``)
+forces the case: the first scan flop by name in the densest lane slice whose ``D`` pin is routed gets an M1
+routing obstruction over the pin's box, and the pin's net loses its wires. No ECO makes such an obstruction; the
+case was meant to show each step of the recovery::
+
+    Blocked pin _96027_/D in lane slice 24: M1 obstruction over (127.184 52.756) (127.336 52.814) um, net _48206_ loses its wires
+    [INFO DRT-0199]   Number of violations = 2.       (iterations 0 to 2)
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO route: pass 0 routed in 1426 s with 0 markers left
+    worst slack max 57.59, worst slack min 9.80
+    Elapsed 1547.62 s, peak 25817420 kB
+
+The router reached the pin all the same, and the first pass routed clean. The obstruction covered the pin's box on
+M1 only; the access point screen on the planted database also found every pin with an access point. An obstruction
+that also covers V1 and M2 around the pin was not tried: such a pin cannot be reached by any pass, so the run
+would end in the whole-block route's failure after about an hour and a half.
+
+Result
+------
+
+Four planted databases (1, 40 and 451 new cells without free sites, and a pin under an obstruction) and the ECO
+stages of releases 1.1, 1.1.1 and 1.1.2 all routed clean in the first incremental pass, in 18 to 28 minutes at
+8 threads and 26 GB. The recovery passes and the whole-block route have still not run: no case here needed them,
+so their times, markers and slack after are not known, and the cause of the 470 markers of run eco-8 was not
+found again from marker locations. The stop of run eco-8 came from the first ECO round of release 1.0, whose
+layout this machine no longer holds; rebuilding that commit's route stage to replay it would take about an hour
+and a half before the ECO step, and was not done in this session. ``flow/eco_route.tcl`` is unchanged.

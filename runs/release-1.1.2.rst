@@ -17,9 +17,9 @@ a rebuild of release 1.1.1). The first ran alone; the others ran in three groups
     make THREADS=4 -j4 -k readback-bad  |  make THREADS=4 cell-kinds
 
 ``--record`` wrote ``runs/signoff.csv``, which came out byte for byte as committed (release 1.1.1's figures). No
-file of the clone changed. A planted ECO case of run eco-9 shared the machine from the end of ``make signoff``'s ECO stage until it was
-stopped at 03:43 UTC, during the second line's commands, when free memory fell under 2.5 GB (``runs/eco-9.rst``);
-no command of the release was stopped.
+file of the clone changed. A planted ECO case of run eco-9 shared the machine from the end of ``make signoff``'s ECO
+stage until it was stopped at 03:43 UTC, during the second line's commands, when free memory fell under 2.5 GB
+(``runs/eco-9.rst``); no command of the release was stopped.
 
 Verdicts
 --------
@@ -59,7 +59,7 @@ The layout equals release 1.1.1's:
 * The sign-off figures written by ``--record`` equal release 1.1.1's in all 17 (setup +78.68 ps, hold +3.31 ps,
   cell area 9,630 um2, 71.363 mW, wire length 490,010 um).
 * The GDS was not compared with release 1.1.1's file, which this machine no longer holds. It was compared with the
-  GDS of this session's other rebuild of the same layout (``make gds`` at commit ``edd8ea3``): equal content by
+  GDS of this session's other rebuild of the same layout (``make gds`` started at commit ``7dc8d5c``): equal content by
   ``scripts/release/gds_equal.py`` (133 cells, 717,721 shapes, 43 layers); the files differ from byte 18 on, in the
   library header's write time.
 
@@ -146,12 +146,14 @@ run on this release.
 Runtimes
 --------
 
-At 8 threads: ``make signoff`` 6,547 s. At 4 threads, side by side: ``--release`` 902 s, checks 485 s, handoff
-1,014 s, readback 219 s, hold-cells 307 s, picture 10 s, checks-bad 735 s, readback-bad 129 s, cell-kinds 5 s. The release took 2 h 20 min from the clone to the last
-command.
+At 8 threads: ``make signoff`` 6,547 s (detailed route 2,378 s, ECO stage 1,477 s at 27.2 GB with the route clean in
+its first pass in 1,310 s). At 4 threads, side by side: ``--release`` 902 s, checks 485 s, handoff 1,014 s, readback
+219 s, hold-cells 307 s, picture 10 s, checks-bad 735 s, readback-bad 129 s, cell-kinds 5 s. The release took 2 h 20
+min from the clone to the last command.
 
 Not run
 -------
 
-``make analysis`` as a whole, and ``make eco-case`` (the one-cell case), were not run on this release. The planted
-cases of run eco-9 ran on the session's other rebuild of the same layout.
+``make analysis`` as a whole, and ``make eco-case`` (the one-cell case), were not run on this release; one stage
+session of ``make analysis`` ran on the session's other rebuild of the same layout (Measurements), as did the
+planted cases of run eco-9. The GDS was not compared with release 1.1.1's file (Layout against release 1.1.1).

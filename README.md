@@ -73,7 +73,7 @@ Closed:
   again by clock leaf net after the clock tree), clock trees, global and detailed routing, the scripted ECO stage,
   fill, GDS and hand-off views.
 - The project's own checks (`make checks`): SLVT share, outline and utilization, pins, slices, the four-state reset
-  simulation and the scan shift simulation, each seen to fail on its bad inputs (`make checks-bad`, release 1.1.1).
+  simulation and the scan shift simulation, each seen to fail on its bad inputs (`make checks-bad`, release 1.1.2).
 - SIGNOFF PASS from a clean checkout for releases 1.0 (signoff-4), 1.0.1 (signoff-5), 1.1 (signoff-6), 1.1.1
   (signoff-7) and 1.1.2 (signoff-8).
 - Hand-off views written from the final database (`make handoff`) and read back by tools (`make readback`): the LEF
@@ -111,14 +111,17 @@ Open:
 - The timing models' setup and hold tables are over the clock pin's transition only, taken at the constraints'
   ideal data-input transition; a slower data transition at the chip lengthens the block's first stage, which the
   tables do not hold. Releases up to 1.1.1 shipped single-arc models whose early clock-to-output was up to 166.3 ps
-  late (integration notes, Known limits).
+  late, and which, with the chip's derate, were optimistic for setup by up to 35.5 ps and for hold by up to
+  22.9 ps at SS (integration notes, Known limits; `runs/release-1.1.2.rst`).
 - The macros' timing views are typical only, so paths through them are estimates at SS and FF, and their power
   is what Liberty states.
 - The DRC deck runs on a sample of the die's 10 um windows; the rest of the die was not checked.
 - The ECO stage's recovery passes have still not run on a real change. Run eco-9 planted forty unpadded cells
   against routed D pins in the densest lane slice, and replayed the ECO stage's hold repair at 12 ps without free
   sites (451 cells); both routed clean in their first pass (1,106 and 1,653 s), as did the ECO stages of releases
-  1.1 to 1.1.2, and no screened planting left a pin without an access point. ECO_BLOCKED_SUMMARY
+  1.1 to 1.1.2, and no screened planting left a pin without an access point. A forced case, a routed D pin under an M1 obstruction,
+  routed clean too. The recovery passes and the whole-block route therefore have no measured times, markers or
+  slack (`runs/eco-9.rst`).
 - The flow's stage sessions still read the constraints before the parasitics, so each port delay's reference
   register is picked on estimated wires and can arrive some ps away from sign-off's. Changing the order can change
   the layout, so it waits for the next layout release.
@@ -169,12 +172,13 @@ flat, so sign-off's timing of the one level is the flat timing and no separate f
 | `make analysis` / `make hold-cells` | the measurements of `runs/analysis-1.rst` on `build/flow`, and the hold-cell count alone |
 | `make cell-kinds` / `make cell-kinds-bad` | the routed cells of the final database by kind (specification, Size), and its bad inputs |
 | `make picture` | the floorplan picture of the final database |
-| `make signoff` | every stage to GDS, the project's own checks, then `signoff run signoff/pavia_efe.toml` (2 h at 8 threads in release 1.1.1; outside CI) |
+| `make signoff` | every stage to GDS, the project's own checks, then `signoff run signoff/pavia_efe.toml` (1 h 49 min at 8 threads in release 1.1.2; outside CI) |
 | `make checks` / `make checks-bad` | the project's own checks on the routed database, and their bad inputs |
 | `python3 model/selftest.py` | the model's self-test |
 | `python3 tests/make_cases.py` | rewrites the bench vectors in `tests/cases/` from the model |
 
 `runs/signoff.csv` holds the main figures of the last full run, written by `make signoff SIGNOFF_ARGS=--record`;
 later runs of `make signoff` compare their figures with it. `build/` is expected to be a link to a cache folder. Each stage reruns when the content of its inputs changes.
-Detailed routing and the ECO stage took 47 and 26 minutes at 8 threads in release 1.1.1 (38 and 21 in release 1.1, 45 to 60 each in
-release 1.0), at 26 and 27 GB, so two of them should not run side by side on a 48 GB machine.
+Detailed routing and the ECO stage took 40 and 25 minutes at 8 threads in release 1.1.2 (47 and 26 in release 1.1.1, 38 and 21
+in release 1.1, 45 to 60 each in release 1.0), at 26 and 27 GB, so two of them should not run side by side on a 48 GB
+machine. A timing-model session of `make handoff` takes about 17 minutes at 4 threads, 13 of them measuring the arcs.
