@@ -115,17 +115,36 @@ case was meant to show each step of the recovery::
     Elapsed 1547.62 s, peak 25817420 kB
 
 The router reached the pin all the same, and the first pass routed clean. The obstruction covered the pin's box on
-M1 only; the access point screen on the planted database also found every pin with an access point. An obstruction
-that also covers V1 and M2 around the pin was not tried: such a pin cannot be reached by any pass, so the run
-would end in the whole-block route's failure after about an hour and a half.
+M1 only; the access point screen on the planted database also found every pin with an access point.
+
+A second forced database (same script, ``BLOCK_LAYERS="M1 V1 M2" BLOCK_MARGIN=0.2``: the obstruction on M1, V1 and
+M2, 0.2 um past the pin's box) was routed by the same ``scripts/eco_case/route.tcl`` at 8 threads, started at
+05:01 UTC::
+
+    Blocked pin _96027_/D in lane slice 24: obstruction on M1 V1 M2 over (127.184 52.756) (127.336 52.814) um and 0.200 um past it, net _48206_ loses its wires
+    [INFO DRT-0199]   Number of violations = 7.       (iteration 0)
+    [INFO DRT-0199]   Number of violations = 2.       (iterations 1 to 63)
+    ECO route: pass 0 routed in 1827 s with 2 markers left
+    ECO route: whole-block route as the last step
+
+Again no DRT-1231: the blocked pin was reached. The two markers that every iteration left are a short on M2 and
+a cut short on V1 at (126.98, 52.72) um, between the obstruction and the clock net ``clknet_leaf_297_clk_regs``,
+whose routed wire runs under the obstruction's margin and kept its wires (the case releases only the blocked
+pin's net). The incremental pass could not clear them, so the stage went straight to the whole-block route, the
+branch that had never run: it removed every signal and clock wire and started the whole-block detailed route at
+05:37 UTC. That route was still running when this record was written and the session's work was landed, so its
+time, its markers and the slack after it are not known. The markers' cause is the forced obstruction over a kept
+clock wire, which no ECO makes, so no change to the stage follows from it. The local recovery passes, which run
+only after a stop on a pin without an access point, still did not run.
 
 Result
 ------
 
-Four planted databases (1, 40 and 451 new cells without free sites, and a pin under an obstruction) and the ECO
-stages of releases 1.1, 1.1.1 and 1.1.2 all routed clean in the first incremental pass, in 18 to 28 minutes at
-8 threads and 26 GB. The recovery passes and the whole-block route have still not run: no case here needed them,
-so their times, markers and slack after are not known, and the cause of the 470 markers of run eco-8 was not
+Three planted databases (40 and 451 new cells without free sites, and a pin under an M1 obstruction; the one-cell
+case of run eco-8 before them) and the ECO stages of releases 1.1, 1.1.1 and 1.1.2 all routed clean in the first
+incremental pass, in 18 to 28 minutes at 8 threads and 26 GB. Only the forced obstruction over a kept clock wire
+left markers, and it reached the whole-block route, whose end was not seen. The local recovery passes have still
+not run, so their times, markers and slack after are not known, and the cause of the 470 markers of run eco-8 was not
 found again from marker locations. The stop of run eco-8 came from the first ECO round of release 1.0, whose
 layout this machine no longer holds; rebuilding that commit's route stage to replay it would take about an hour
 and a half before the ECO step, and was not done in this session. ``flow/eco_route.tcl`` is unchanged.

@@ -30,12 +30,19 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   break
 }
 if {$victim eq ""} { error "no routed scan flop D pin in lane slice $densest" }
-set layer [[[ord::get_db] getTech] findLayer M1]
+# BLOCK_LAYERS names the layers of the obstruction (M1 by default), BLOCK_MARGIN how far it reaches past the pin.
+set layers [expr {[info exists ::env(BLOCK_LAYERS)] ? $::env(BLOCK_LAYERS) : "M1"}]
+set margin [dbu [expr {[info exists ::env(BLOCK_MARGIN)] ? $::env(BLOCK_MARGIN) : 0}]]
 set box [$victim getBBox]
-odb::dbObstruction_create [block] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+foreach name $layers {
+  set layer [[[ord::get_db] getTech] findLayer $name]
+  if {$layer eq "NULL"} { error "no layer $name" }
+  odb::dbObstruction_create [block] $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
 set net [$victim getNet]
 odb::dbWire_destroy [$net getWire]
-puts [format "Blocked pin %s/D in lane slice %d: M1 obstruction over (%.3f %.3f) (%.3f %.3f) um, net %s loses its wires" \
-  [[$victim getInst] getName] $densest [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] \
-  [microns [$box yMax]] [$net getName]]
+puts [format "Blocked pin %s/D in lane slice %d: obstruction on %s over (%.3f %.3f) (%.3f %.3f) um and %.3f um past it, net %s loses its wires" \
+  [[$victim getInst] getName] $densest $layers [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] \
+  [microns [$box yMax]] [microns $margin] [$net getName]]
 save_stage

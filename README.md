@@ -120,8 +120,10 @@ Open:
   against routed D pins in the densest lane slice, and replayed the ECO stage's hold repair at 12 ps without free
   sites (451 cells); both routed clean in their first pass (1,106 and 1,653 s), as did the ECO stages of releases
   1.1 to 1.1.2, and no screened planting left a pin without an access point. A forced case, a routed D pin under an M1 obstruction,
-  routed clean too. The recovery passes and the whole-block route therefore have no measured times, markers or
-  slack (`runs/eco-9.rst`).
+  routed clean too. A second forced case (the obstruction on M1, V1 and M2 around the pin) left two markers against
+  a kept clock wire after its first pass (1,827 s) and went on to the whole-block route, which was still running at
+  this landing. The local recovery passes and the whole-block route's end therefore have no measured times,
+  markers or slack (`runs/eco-9.rst`).
 - The flow's stage sessions still read the constraints before the parasitics, so each port delay's reference
   register is picked on estimated wires and can arrive some ps away from sign-off's. Changing the order can change
   the layout, so it waits for the next layout release.
