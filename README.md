@@ -25,8 +25,9 @@ arc within its interpolation bound (`runs/release-1.1.2.rst`). The layout, and s
 that of release 1.1.1 (run signoff-7), which cut the hold buffers of release 1.0 at their cause: 2,906 hold buffers
 (211.9 um2) against 10,860 (791.7 um2), 26.8% as cells and as area, each class at most half of release 1.0's.
 Main differs from commit `4a05c16` in documents and run records, in the planted ECO cases (`scripts/eco_case/`,
-run eco-9), which the flow does not run, and in the header comment that `make handoff` writes into the timing
-models (a stray tab removed). Routed figures below are from run signoff-8 (equal
+run eco-9), which the flow does not run, in the header comment that `make handoff` writes into the timing
+models (a stray tab removed), and in the folder of the bad Liberty inputs' common module
+(`tests/cases/readback/library/`). Routed figures below are from run signoff-8 (equal
 to signoff-7's) unless a row names another run; bench figures are from commit `c804530`.
 
 | release | commit | run | what it is |
