@@ -132,8 +132,9 @@ a cut short on V1 at (126.98, 52.72) um, between the obstruction and the clock n
 whose routed wire runs under the obstruction's margin and kept its wires (the case releases only the blocked
 pin's net). The incremental pass could not clear them, so the stage went straight to the whole-block route, the
 branch that had never run: it removed every signal and clock wire and started the whole-block detailed route at
-05:37 UTC. That route was still running when this record was written and the session's work was landed, so its
-time, its markers and the slack after it are not known. The markers' cause is the forced obstruction over a kept
+05:37 UTC. Its first iteration ended with 22,152 violations, as a first detailed route does; the route was still
+running when this record was written and the work was landed, so its time, its markers and the slack after it are
+not known. The markers' cause is the forced obstruction over a kept
 clock wire, which no ECO makes, so no change to the stage follows from it. The local recovery passes, which run
 only after a stop on a pin without an access point, still did not run.
 
