@@ -133,7 +133,7 @@ module apb_regs #(
     if (pwrite) begin
       case (register_sel)
         REG_CTRL:    refused = core_reset & pstrb[0] & pwdata[0];
-        REG_COMMAND: refused = core_reset | (pwdata[0] & snapshot_pending) | (pwdata[1] & clear_pending);
+        REG_COMMAND: refused = core_reset | (written[0] & snapshot_pending) | (written[1] & clear_pending);
         REG_ID, REG_STATUS, REG_PARAMS, REG_NONE: refused = 1'b1;
         default:     refused = is_snap | (is_config & (run | busy));
       endcase
@@ -296,7 +296,8 @@ module apb_regs #(
   end
 
   // COMMANDS
-  assign snapshot_issue = transfer_end & write_q & (register_sel == REG_COMMAND) & pwdata[0];
-  assign clear_issue    = transfer_end & write_q & (register_sel == REG_COMMAND) & pwdata[1];
+  // Both command bits are in byte lane 0, so a write whose pstrb[0] is low issues no command.
+  assign snapshot_issue = transfer_end & write_q & (register_sel == REG_COMMAND) & written[0];
+  assign clear_issue    = transfer_end & write_q & (register_sel == REG_COMMAND) & written[1];
 
 endmodule

@@ -33,7 +33,8 @@ module cdc_command (
     .sync_out (acknowledge_sync)
   );
 
-  assign pending = request_q ^ acknowledge_sync;
+  // A clear of the issuing end drops the acknowledge copy an edge before the request, so the clear masks pending.
+  assign pending = (request_q ^ acknowledge_sync) & ~source_clear;
 
   // ACKNOWLEDGE TOGGLE
   cdc_sync_clear u_request_sync (

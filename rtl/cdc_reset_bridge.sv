@@ -5,6 +5,7 @@ module cdc_reset_bridge (
   input  logic core_rst,          // core reset in clk
   input  logic apb_rst_in_core,   // APB reset in clk
   output logic core_hold,         // core ends of the crossings in reset
+  output logic apb_held,          // the APB side has acknowledged its ends held, in clk
 
   // APB SIDE
   input  logic pclk,
@@ -49,6 +50,10 @@ module cdc_reset_bridge (
   end
 
   assign core_hold = core_down | ~request_q | ~acknowledge_sync;
+
+  // The acknowledge falls only at a pclk edge after the APB ends were held, and they stay held until the core has
+  // seen it low and raised the request again.
+  assign apb_held = ~acknowledge_sync;
 
   // ACKNOWLEDGE
   // The APB ends follow the synchronized request directly, so an access in the first cycle after an APB reset

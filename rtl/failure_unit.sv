@@ -2,6 +2,7 @@
 module failure_unit (
   input  logic         clk,
   input  logic         rst,
+  input  logic         apb_held,          // the reset handshake holds the APB ends
 
   // DECODER
   input  logic         done,              // frame stopped
@@ -203,8 +204,20 @@ module failure_unit (
   end
 
   // SNAPSHOT
+  // The APB side reads the snapshot words as held data. A core reset therefore clears them only once the reset
+  // handshake shows the APB ends held, where every read of them is refused, and not at the reset's first edge.
+  logic snap_wipe;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      snap_wipe <= 1'b1;
+    end else if (apb_held) begin
+      snap_wipe <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snap_wipe && apb_held) begin
       snap_frames     <= '0;
       snap_failures   <= '0;
       snap_bit_errors <= '0;

@@ -92,8 +92,10 @@ module llr_loader #(
   assign pop        = load_valid & load_ready;
   assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
 
+  // A flush leaves the FIFO as it is: its words of the frame already taken still drain into that frame's half, and
+  // words behind them go into the other half, which nothing reads before the next run start clears the FIFO.
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst || run_start) begin
       write_select <= FIFO_DEPTH'(1);
       read_select <= FIFO_DEPTH'(1);
       count <= '0;
@@ -195,7 +197,7 @@ module llr_loader #(
   assign load_column = head_column;
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst || run_start) begin
       head_column <= 6'd0;
       head_half <= 1'b0;
     end

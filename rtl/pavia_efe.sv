@@ -64,6 +64,7 @@ module pavia_efe #(
   logic core_rst_in_apb;
   logic core_hold;                 // core ends of the crossings in reset
   logic apb_hold;                  // APB ends of the crossings in reset
+  logic apb_held;                  // APB ends acknowledged held, in clk
 
   reset_sync u_rst_core (
     .clk       (clk),
@@ -98,6 +99,7 @@ module pavia_efe #(
     .core_rst        (rst),
     .apb_rst_in_core (apb_rst_in_core),
     .core_hold       (core_hold),
+    .apb_held        (apb_held),
     .pclk            (pclk),
     .apb_rst         (prst),
     .core_rst_in_apb (core_rst_in_apb),
@@ -418,6 +420,7 @@ module pavia_efe #(
   failure_unit u_failure (
     .clk             (clk),
     .rst             (rst),
+    .apb_held        (apb_held),
     .done            (decoder_done),
     .done_iterations (done_iterations),
     .done_errors     (done_errors),
