@@ -54,7 +54,8 @@
       "+test=reset_core +pclk_phase_ps=2510",
       "+test=reset_apb +pclk_phase_ps=6080",
       "+test=limits +seed=5 +pclk_phase_ps=3330",
-      "+test=noisy +seed=6 +pclk_phase_ps=5470"
+      "+test=noisy +seed=6 +pclk_phase_ps=5470",
+      "+test=reset_reads +pclk_phase_ps=7260"
     ]
   },
   "spec": "doc/spec.rst",

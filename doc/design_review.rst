@@ -77,8 +77,8 @@ shows the fix; the bench runs are listed in the testbench section of the README.
      - The first frame after a restart used the old settings, and a run request during an open load packet started
        on a partly loaded table.
      - minor
-     - A stop discards the filled half and the prefetched set. A run request waits for the open packet's
-       ``load_tlast``.
+     - A stop discards the next frame's data and the prefetched set, and a run start clears the FIFO. A run request
+       waits for the open packet's ``load_tlast``.
      - stop, reconfigure and restart; run request in mid-packet
    * - 10
      - The last generation step was undefined where G does not divide 2048.
@@ -158,9 +158,11 @@ shows the fix; the bench runs are listed in the testbench section of the README.
        lost, or leave its pending bit set.
      - serious
      - The APB ends follow the synchronized request, which the core raises again as soon as it has dropped it, so
-       at the 10:1 clock ratio they are free by the first access. Any access made while they are held is refused
-       through STATUS.CORE_RESET.
-     - APB reset runs with an access right after release
+       at the 10:1 clock ratio they are free as the APB domain leaves reset, or one ``pclk`` cycle later after a
+       ``preset_n`` pulse that no rising ``pclk`` edge sees. Any access made while they are held is refused through
+       STATUS.CORE_RESET.
+     - no test. The APB reset run's first accesses after each reset read ID, SEED and STATUS, which CORE_RESET
+       does not refuse.
    * - 23
      - "Cancelled and never executed" cannot hold for a command that the core has already executed when the reset
        arrives.
@@ -171,8 +173,10 @@ shows the fix; the bench runs are listed in the testbench section of the README.
      - The core reset clears the snapshot registers two or three ``pclk`` cycles before the APB side sees the reset,
        so a read in that window returns zeros or a mix without an error.
      - minor
-     - Stated in the interface as a read that is not valid. The registers stay in the core domain.
-     - none; listed as a known weakness
+     - The snapshot registers are cleared only once the reset handshake shows the APB ends held, where every read of
+       them is refused, so a read returns the held snapshot whole or completes with ``apb_pslverr``.
+     - the ``reset_reads`` run's SNAP reads in the first and second ``pclk`` cycles after ``rst_n`` falls, each
+       word at two reset widths
    * - 25
      - The reset handshake's wording allowed two readings, a deadlock and a replay after a short core reset.
      - minor
@@ -195,8 +199,9 @@ shows the fix; the bench runs are listed in the testbench section of the README.
        still hold samples of the discarded frame. The FIFO depths also equal their peak occupancy, so a stall counted
        any later would cost frame time.
      - minor
-     - A stop and a run start empty every stage from the generators to the FIFO. The noise path holds in the cycle
-       in which a completed word would meet a full FIFO.
+     - A stop and a run start empty every stage from the generators up to the FIFO. Only a run start empties the
+       FIFO, so at a stop the frame being decoded keeps its words. The noise path holds in the cycle in which a
+       completed word would meet a full FIFO.
      - restart compared with a fresh run; ``frame_excess_cycles`` in the workload
    * - 29
      - The hand-off constraints of release 1.0 were copies of the mode files. Those source the sign-off command's

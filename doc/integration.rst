@@ -158,7 +158,8 @@ Each reset enters each domain through its own synchronizer, whose last stage res
 
 * ``rst_n`` alone clears the engine, its counters and the core ends of every crossing, holds every stream's valid
   and ready low, and clears ``CTRL.RUN``. The other APB registers keep their values. An APB access to a core
-  register during the reset completes with ``apb_pslverr``.
+  register completes with ``apb_pslverr`` while ``STATUS.CORE_RESET`` is 1, and a ``SNAP_*`` read returns either the
+  snapshot held before the reset, whole, or that error.
 * ``preset_n`` alone returns the APB registers to their defaults, so the engine stops after the current frame.
 * Both resets are asynchronous and active low, and may be asserted alone and for any width. A domain stops at the
   fourth clock edge after its reset pin falls and leaves reset at the fourth or fifth edge after it rises.

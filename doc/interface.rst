@@ -74,8 +74,9 @@ Load stream
 A packet of beats ends with ``load_tlast``. Beat i of a packet (i = 0, 1, ...) is written to set table word i. Beats
 after the 256th are taken and dropped. Packets are taken only while the engine is not busy; while it runs,
 ``load_tready`` stays low and beats wait. A packet is open from its first beat until its ``load_tlast`` beat.
-``SNAP_LOAD_WORDS`` reports the number of words written by the last completed packet. The table keeps its contents
-through a run and through an APB reset, and loses them at a core reset only if a packet is cut.
+``SNAP_LOAD_WORDS`` reports the number of words written by the last completed packet since the last core reset. The
+table keeps its contents through a run and through an APB reset, and loses them at a core reset only if a packet is
+cut.
 
 Registers
 ---------
@@ -112,16 +113,20 @@ address  name             access  reset       fields
 =======  ===============  ======  ==========  ====================================================================
 
 Status fields
-   BUSY is the engine's busy flag (running or stopping) through a two-flop synchronizer. DONE is set while the
-   engine waits in done after reaching ``FRAME_LIMIT``. CORE_RESET is 1 while the APB ends of the crossings are held
-   in reset, which covers a core reset from the moment it is seen in ``pclk`` until the reset handshake has completed.
-   After an APB reset alone it has normally fallen by the first access. SNAP_PENDING and CLEAR_PENDING are 1 from the command write until its
-   acknowledgement returns. LOAD_OPEN is 1 while a load packet is open.
+   BUSY (running or stopping) and DONE (waiting in done after ``FRAME_LIMIT`` frames) come from the engine through
+   separate two-flop synchronizers, so one read as a ``FRAME_LIMIT`` run ends can show both or neither. Software
+   waits on DONE. CORE_RESET is 1 while the APB ends of the crossings are held in reset, which covers a core reset
+   from the moment it is seen in ``pclk`` until the reset handshake has completed. After an APB reset alone it falls
+   as the APB domain leaves reset, or one ``pclk`` cycle later if no rising ``pclk`` edge came while ``preset_n`` was
+   low. SNAP_PENDING and CLEAR_PENDING are 1 from the command write until its acknowledgement returns, and 0 while
+   CORE_RESET is 1. LOAD_OPEN is 1 while a load packet is open.
 
 APB transfers
-   Every transfer completes with ``apb_pready`` high in its first access cycle, with ``apb_prdata`` and
-   ``apb_pslverr`` from flops. A write takes effect at the edge that ends the access phase. ``apb_pstrb`` selects the
-   bytes written in RW and configuration registers. While the APB reset is asserted, ``apb_pready`` is low.
+   Every transfer completes with ``apb_pready`` high in its first access cycle, except one whose setup phase falls in
+   the APB reset, which completes in the second cycle after that reset ends. ``apb_prdata`` and ``apb_pslverr`` come
+   from flops. A write takes effect at the edge that ends the access phase. ``apb_pstrb`` selects the bytes written in
+   RW and configuration registers and in ``COMMAND``, so a ``COMMAND`` write with ``apb_pstrb[0]`` low issues no
+   command. While the APB reset is asserted, ``apb_pready`` is low.
 
 Refused accesses
    An access refused below completes with ``apb_pslverr`` high, writes nothing, and reads 0.
@@ -134,8 +139,9 @@ Refused accesses
 
 Commands
    SNAPSHOT copies the four counters and ``SNAP_LOAD_WORDS`` into the ``SNAP_*`` registers at one core edge. CLEAR
-   sets the counters to zero at one core edge. Software waits for the pending bit to fall before it reads or issues
-   the command again.
+   sets the counters to zero at one core edge. Commands written in separate writes execute in the order written. A
+   pending bit falls within three ``pclk`` cycles of its write, and software waits for it to fall before it reads or
+   issues the command again.
 
 Where requests meet
 -------------------
@@ -156,10 +162,10 @@ Where requests meet on one register, port or resource, the outcome is as follows
      - refused, since RUN is 1
    * - RUN set while a load packet is open
      - the run starts after the packet's ``load_tlast`` beat
-   * - RUN set as a load packet begins
+   * - RUN set as a load packet begins, or set when a stop completes while a packet waits
      - order free: either the run starts and the packet waits until the engine is idle, or the packet is taken and the run starts after its ``load_tlast``
    * - load beats while the engine runs
-     - not taken (``load_tready`` low) until the engine is idle again
+     - not taken (``load_tready`` low) until the engine is idle or done
    * - RUN cleared during a frame
      - the stop is latched; the frame completes and is reported, the next frame's data is discarded
    * - RUN cleared and set again before the engine is idle
@@ -181,8 +187,8 @@ Where requests meet on one register, port or resource, the outcome is as follows
      - executed at most once: before the reset reached the core, or never
    * - core reset with a command in flight
      - executed at most once: before the reset, or never
-   * - SNAP read within three pclk cycles of a core reset
-     - may return zeros or a mix of old values and zeros without ``apb_pslverr``, before CORE_RESET rises; such a read is not valid
+   * - SNAP read as a core reset begins
+     - returns the snapshot held before the reset, whole, or completes with ``apb_pslverr``
    * - RUN written as CORE_RESET rises
      - the write may complete without ``apb_pslverr`` and RUN reads 0
 

@@ -89,14 +89,14 @@ reason = "CTRL.RUN is a level that software holds for the length of a run; the r
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_seq.status_busy", "u_seq.status_done", "u_seq.status_load_open"]
-reason = "independent status levels, each read on its own; the interface allows the synchronized flags to lag"
+reason = "each flag is a level from its own flop and crosses through its own two-flop synchronizer, so BUSY and DONE can disagree for one read as a FRAME_LIMIT run ends, which the interface states; software waits on DONE"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_failure.snap_frames", "u_failure.snap_failures", "u_failure.snap_bit_errors", "u_failure.snap_acc",
         "u_failure.snap_load_words"]
 to = ["u_regs.u_cdc_read.data_out"]
-reason = "snapshot words hold still from the acknowledge until the next SNAPSHOT, and their read select requires the synchronized acknowledge"
+reason = "snapshot words change only when a SNAPSHOT executes, while SNAP_PENDING turns their read select off until the synchronized acknowledge, and at a core reset only once the reset handshake holds the APB ends, while CORE_RESET turns it off"
 
 [[crossing]]
 scheme = "qualified"

@@ -68,8 +68,8 @@ STABLE = find_settings.CHANNEL
 
 # CASES
 
-def case(table, frames, **fields):
-    return {"table": table, "frames": frames, "config": model.Config(num_generators=GENERATORS, **fields)}
+def case(table, frames, generators=GENERATORS, **fields):
+    return {"table": table, "frames": frames, "config": model.Config(num_generators=generators, **fields)}
 
 
 MIXED = dict(channel_offset=0x2C0, channel_scale=24, bias_mean=1200, weight_slope=443, weight_bias=-10000)
@@ -129,7 +129,25 @@ CASE_LIST = {
     "restart_b": case("table_a", 24, set_first=90, set_last=97, frames_per_set=2, iter_limit=1,
                       record_all=True, seed=0x0BADCAFE, channel_offset=0x280, channel_scale=28,
                       bias_mean=900, weight_slope=350, weight_bias=-6000),
+
+    # Two failing frames that leave every SNAP word nonzero. The empty set 8 gives L = 0 and so bit 64 of the
+    # accumulator, and the ten biased bits of set 9 give a weight near 2^-24 in bits 24 to 39.
+    "snap_window": case("table_a", 2, set_first=8, set_last=9, iter_limit=0, frame_limit=2, seed=0x5EED0042,
+                        channel_offset=0x40, channel_scale=64, weight_slope=50, weight_bias=-157286),
 }
+
+# One-iteration frames back to back for the stops run. The loader FIFO still holds words of a frame when it starts
+# only where generation outpaces the decoder, so these cases are written for six generators, the most allowed,
+# whatever the RTL default.
+STOP_GENERATORS = (6,)
+
+for generators in STOP_GENERATORS:
+    CASE_LIST["stops_noisy_g%d" % generators] = case(
+        "table_a", 16, generators, iter_limit=0, record_all=True, seed=0x12345679, channel_offset=150,
+        channel_scale=64, weight_slope=100)
+    CASE_LIST["stops_clean_g%d" % generators] = case(
+        "table_a", 8, generators, iter_limit=0, record_all=True, seed=0x0D15EA5E, channel_offset=0x300,
+        channel_scale=24)
 
 
 # FILE WRITING

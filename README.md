@@ -132,8 +132,8 @@ Open:
 ## Testbench
 
 `tb/pavia_efe_tb.sv` is written from the specification and compares every record (all fields but the stamp),
-capture beat, counter and the accumulator with vectors that `tests/make_cases.py` writes from the model. Its ten
-runs take about 2.5 s of simulation together.
+capture beat, counter and the accumulator with vectors that `tests/make_cases.py` writes from the model. Its twelve
+runs take about 13 s of simulation together in sign-off's bench.
 
 | run | what it covers |
 |---|---|
@@ -141,19 +141,24 @@ runs take about 2.5 s of simulation together.
 | stalls (seeds 1, 2) | frames failing at limit 1, set range wrapping, random and long stalls on both output streams, a load packet held during the run |
 | load | run request in mid-packet, a 260-beat packet, a short packet, snapshot during the run |
 | restart | stop, reconfigure and restart against a fresh run, restart requested before idle, writes refused while busy |
-| config | reset values, refused and unlisted accesses, byte strobes, writes right after RUN is set and cleared, snapshots and clear during a run |
+| config | reset values, refused and unlisted accesses, byte strobes, writes right after RUN is set and cleared, snapshots and clear during a run; COMMAND writes with `pstrb[0]` low, idle and with a command pending |
 | reset_core | core resets cutting a load packet, with stalled streams, with an APB read in flight, of 3.2 and 2.6 ns with commands in flight; a load beat in the first cycle after release |
 | reset_apb | APB reset during a 16-iteration frame and in mid-transfer, 3 ns APB resets with commands in flight, an access right after release |
 | limits | frames that all fail at limit 16, frames held on a four-bit near-codeword, frames that never fail |
 | noisy | frames with hundreds of errors at limits 1 and 16, so every capture bit is seen as a one |
+| reset_reads | a read of each SNAP register in the first and in the second `pclk` cycle after `rst_n` falls, at 14 phases and widths from 2.4 to 160 ns; STATUS read back to back through core resets of 1 and 200 ns after a SNAPSHOT, a CLEAR or both |
+| stops | FRAME_LIMIT runs of 2 to 6 one-iteration frames, each followed by a run of clean frames; CTRL.RUN cleared from 3 cycles before to 8 cycles after the start of frame 2 or 3; also run at six generators by `make bench-g6` |
 
-The testbench files equal their locked copies (`signoff run --only lock`), and they are not edited for the
-area and power work. `signoff run --only mutants` catches 30 of 30 mutants over all modules and 20 of 20 in control logic, and coverage
-reaches 98.8% of lines and 97.3% of branches (commit `c804530`). The noisy run's third case, `noisy_tail`, carries a
-biased sample from octave 33 of generator 2, so that stream B and the high leading-zero counts are reached, and the
-model check fails if a change of the vectors loses that sample. The stall mutant of the inverse-CDF pipeline is
-caught only because the noisy run's seed makes the sample held at a stall change its rounded value, so that test
-depends on the generator count, the FIFO depth and the seed.
+The ten earlier runs are kept as they were up to their last check, and new checks go into new runs or after a run's
+last check, because the mutants that the bench catches depend on them. `signoff run --only mutants` catches 30 of 30
+mutants over all modules and 20 of 20 in control logic, and coverage reaches 98.8% of lines and 97.3% of branches
+(twelve runs, RTL of commit `745d0e6`). The loader FIFO holds words of a frame as it starts only where generation
+outpaces the decoder, so `make bench-g6` builds the bench on a copy of the RTL with `NUM_GENERATORS` at 6 and runs the
+stops run there, with vectors that `tests/make_cases.py` also writes for six generators. CI runs it. The noisy run's
+third case, `noisy_tail`, carries a biased sample from octave 33 of generator 2, so that stream B and the high
+leading-zero counts are reached, and the model check fails if a change of the vectors loses that sample. The stall
+mutant of the inverse-CDF pipeline is caught only because the noisy run's seed makes the sample held at a stall change
+its rounded value, so that test depends on the generator count, the FIFO depth and the seed.
 
 ## Tools
 
