@@ -22,25 +22,29 @@ Tests
   run then issues one SNAPSHOT, one CLEAR or both, waits for them to be answered and reads STATUS back to back
   through core resets of 1 and 200 ns, starting at either parity of the ``pclk`` edges. No read may show a pending
   bit.
-- stops, a new run. FRAME_LIMIT runs of 2 to 6 one-iteration frames with heavy noise, each followed by two clean
-  frames, then twelve runs stopped by a CTRL.RUN = 0 write that completes from 3 cycles before to 8 cycles after the
-  start of frame 2 or 3. The bench times the stop from a held-back last load beat, since a run requested during an
-  open packet starts a fixed number of cycles after its ``load_tlast`` beat, and it checks the offset again from
-  the start stamp. Records and capture beats are compared bit for bit with the vectors of ``stops_noisy_gG`` and
-  ``stops_clean_gG``, which ``tests/make_cases.py`` now writes for the RTL's generator count and for six. The run
-  fails unless stops completing -1 to 5 cycles after a frame's start were all seen.
+- stops, a new run for six generators. FRAME_LIMIT runs of 2 to 6 one-iteration frames with heavy noise, each
+  followed by two clean frames, then twelve runs stopped by a CTRL.RUN = 0 write that completes from 3 cycles before
+  to 8 cycles after the start of frame 2 or 3. The bench times the stop from a held-back last load beat, since a run
+  requested during an open packet starts a fixed number of cycles after its ``load_tlast`` beat, and it checks the
+  offset again from the start stamp. Records and capture beats are compared bit for bit with the vectors of
+  ``stops_noisy_g6`` and ``stops_clean_g6``, which ``tests/make_cases.py`` writes for six generators. The run fails
+  unless stops completing -1 to 5 cycles after a frame's start were all seen.
 - ``make bench-g6`` builds the same bench on a copy of the RTL with ``NUM_GENERATORS`` at 6 and runs the stops
   run there. At three generators the FIFO is empty whenever a frame starts, so only this build shows the first
   fault. It is part of ``make ci``.
+
+The stops run also passed at three generators on vectors written for it, but it reached no line, branch or mutant
+that the other runs miss and added 2.1 s to the bench's 10 s, which the mutants check repeats. It is therefore not
+one of sign-off's runs, and the three-generator vectors were not kept.
 
 Frozen RTL
 ----------
 
 We ran the new files in a worktree of ``745d0e6`` whose ``rtl/`` was that of ``3913036``:
-``signoff run signoff/pavia_efe.toml --only design,bench`` and ``make bench-g6``. The ten earlier runs and the
-stops run at three generators passed, and the others failed::
+``signoff run signoff/pavia_efe.toml --only design,bench`` and ``make bench-g6``. The ten earlier runs passed, and
+the others failed::
 
-   FAIL  bench        14 of 16 items passed, 115 s
+   FAIL  bench        13 of 15 items passed, 127 s
    BENCH FAIL at 31575.990 ns: CLEAR unstrobed: STATUS reads 00000010 right after a COMMAND write of 00000002 with pstrb 1110
    BENCH FAIL at 32435.990 ns: counters after COMMAND writes of CLEAR with pstrb[0] low: frames 0 failures 0 bit errors 0 acc 000000000000000000000000, expected frames 8 failures 8 bit errors 319 acc 000000074f9e000000000000
    BENCH FAIL at 33745.990 ns: command pending: COMMAND write of 00000003 with pstrb 1110 refused
@@ -51,8 +55,8 @@ stops run at three generators passed, and the others failed::
    BENCH FAIL at 39403.260 ns: STATUS after 1 SNAPSHOT and 1 CLEAR, rst_n low 5.2 ns after a pclk edge for 1.0 ns: read 1 gives STATUS 0000001c
 
 The config run failed 14 checks, all in the new part: every unstrobed write issued its command, and every one made
-while a command was pending was refused. The reset_reads run failed 17 checks: every SNAP register returned zeros
-without ``apb_pslverr`` in at least one of its two reads (13 of the 14), and four of the twelve STATUS sequences
+while a command was pending was refused. The reset_reads run failed 17 checks. Every SNAP register returned zeros
+without ``apb_pslverr`` in at least one of its two reads (13 reads of 14), and four of the twelve STATUS sequences
 showed SNAPSHOT, CLEAR or both pending. Only the first-cycle read of SNAP_LOAD_WORDS, 8.4 ns after the edge, came
 before the clear.
 
@@ -71,36 +75,43 @@ and 0.7 and 2.7 cycles after it. It was right at 1.7 and 3.7 cycles (frame 3) an
 Mended RTL
 ----------
 
-On ``/work/main`` (RTL of ``745d0e6``, the new tests not yet committed),
-``signoff run signoff/pavia_efe.toml -j 4 --only lock,design,bench,coverage,mutants`` passed in 651 s of wall time,
-and ``make bench-g6`` passed in 132 s, 11 s of it the run (57 us simulated, built without optimization)::
+On ``/work/main`` with the RTL of ``745d0e6``,
+``signoff run signoff/pavia_efe.toml -j 4 --only lock,design,bench,coverage,mutants`` passed and ``make bench-g6``
+passed in 133 s, 12 s of it the run (57 us simulated, built without optimization)::
 
-   PASS  bench        16 of 16 items passed, 351 s
-   PASS  coverage     3 of 3 items passed, 357 s
-   PASS  mutants      2 of 2 items passed, 650 s
+   PASS  bench        15 of 15 items passed, 372 s
+   PASS  coverage     3 of 3 items passed, 378 s
+   PASS  mutants      2 of 2 items passed, 686 s
    [56917.2 ns] stops: 76 records, 528 capture beats, 308 load beats, 0 failed checks
 
+The same command on a clean checkout of ``745d0e6`` gives the ten-run column.
+
 =============================  ==============  ==============
-                               ten runs        twelve runs
+                               ten runs        eleven runs
 =============================  ==============  ==============
-bench simulation (wall)        9.9 s           12.6 s
+bench simulation (wall)        9.3 s           10.5 s
 config run (simulated)         31 us           34 us
-reset_reads, stops (simulated) -               45 us, 82 us
-lines covered                  98.8%           98.8% (981 of 993)
-branches covered               97.3%           97.3% (535 of 550)
-mutants, all modules           30 of 30        30 of 30
+reset_reads run (simulated)    -               45 us
+lines covered                  981 of 993      981 of 993
+branches covered               535 of 550      535 of 550
+mutants, all modules           29 of 30        30 of 30
 mutants, control logic         20 of 20        20 of 20
+whole command (wall, 4 cores)  536 s           687 s
 =============================  ==============  ==============
 
-The ten-run column is from the bench run before this work and the README's figures of commit ``c804530``.
+With ten runs the mutant that inverts the new ``apb_held`` signal of ``cdc_reset_bridge`` survived; the
+reset_reads run catches it. The wall times were taken on a machine shared with a layout run, and the eleven-run
+figure includes some of that load. The added simulation is about 13%.
 
 Notes
 -----
 
 - A task that forks a process capturing its own arguments kept Verilator from inlining the bench into its root
   class. Sign-off's build then compiled the model's largest file with optimization and took 34 minutes. The reset
-  pulse is now released by a process of the module, and the build is back to under two minutes.
-- ``make bench-g6`` compiles the model without optimization for the same reason. It runs in the second place of
-  CI's ``make -j 2`` once the bench or the flow is done.
+  pulse is now released by a process of the module, and the bench check is back to about two minutes.
+- ``make bench-g6`` compiles the model without optimization for the same reason. It takes the second place of
+  CI's ``make -j 2`` once the bench or the flow is done, so its 133 s add nothing to CI while the flow branch is
+  the longer by that much. The bench branch itself grows with the longer mutants check, by about two minutes on
+  this machine.
 - Not run: gate-level simulation of the new runs on the synthesized and final netlists, which needs the new
-  layout, and a full ``make ci``.
+  layout, and a whole ``make ci``.

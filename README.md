@@ -132,8 +132,8 @@ Open:
 ## Testbench
 
 `tb/pavia_efe_tb.sv` is written from the specification and compares every record (all fields but the stamp),
-capture beat, counter and the accumulator with vectors that `tests/make_cases.py` writes from the model. Its twelve
-runs take about 13 s of simulation together in sign-off's bench.
+capture beat, counter and the accumulator with vectors that `tests/make_cases.py` writes from the model. Its eleven
+runs take about 10.5 s of simulation together in sign-off's bench.
 
 | run | what it covers |
 |---|---|
@@ -147,14 +147,14 @@ runs take about 13 s of simulation together in sign-off's bench.
 | limits | frames that all fail at limit 16, frames held on a four-bit near-codeword, frames that never fail |
 | noisy | frames with hundreds of errors at limits 1 and 16, so every capture bit is seen as a one |
 | reset_reads | a read of each SNAP register in the first and in the second `pclk` cycle after `rst_n` falls, at 14 phases and widths from 2.4 to 160 ns; STATUS read back to back through core resets of 1 and 200 ns after a SNAPSHOT, a CLEAR or both |
-| stops | FRAME_LIMIT runs of 2 to 6 one-iteration frames, each followed by a run of clean frames; CTRL.RUN cleared from 3 cycles before to 8 cycles after the start of frame 2 or 3; also run at six generators by `make bench-g6` |
+| stops (`make bench-g6` only) | at six generators: FRAME_LIMIT runs of 2 to 6 one-iteration frames, each followed by a run of clean frames; CTRL.RUN cleared from 3 cycles before to 8 cycles after the start of frame 2 or 3 |
 
 The ten earlier runs are kept as they were up to their last check, and new checks go into new runs or after a run's
 last check, because the mutants that the bench catches depend on them. `signoff run --only mutants` catches 30 of 30
 mutants over all modules and 20 of 20 in control logic, and coverage reaches 98.8% of lines and 97.3% of branches
-(twelve runs, RTL of commit `745d0e6`). The loader FIFO holds words of a frame as it starts only where generation
+(eleven runs, RTL of commit `745d0e6`). The loader FIFO holds words of a frame as it starts only where generation
 outpaces the decoder, so `make bench-g6` builds the bench on a copy of the RTL with `NUM_GENERATORS` at 6 and runs the
-stops run there, with vectors that `tests/make_cases.py` also writes for six generators. CI runs it. The noisy run's
+stops run there, with vectors that `tests/make_cases.py` writes for six generators. CI runs it. The noisy run's
 third case, `noisy_tail`, carries a biased sample from octave 33 of generator 2, so that stream B and the high
 leading-zero counts are reached, and the model check fails if a change of the vectors loses that sample. The stall
 mutant of the inverse-CDF pipeline is caught only because the noisy run's seed makes the sample held at a stall change
