@@ -202,7 +202,8 @@ shows the fix; the bench runs are listed in the testbench section of the README.
      - A stop and a run start empty every stage from the generators up to the FIFO. Only a run start empties the
        FIFO, so at a stop the frame being decoded keeps its words. The noise path holds in the cycle in which a
        completed word would meet a full FIFO.
-     - restart compared with a fresh run; ``frame_excess_cycles`` in the workload
+     - restart compared with a fresh run; ``frame_excess_cycles`` in the workload; the stops run at six
+       generators (``make bench-g6``)
    * - 29
      - The hand-off constraints of release 1.0 were copies of the mode files. Those source the sign-off command's
        helper to pick each port delay's reference register, so they do not load at the chip. A port delay resolved

@@ -7,28 +7,26 @@ offset min-sum decoder decodes each frame, and each failing frame adds its likel
 accumulator and is reported as a 64-bit record and a 2,048-bit error pattern. The block is hardened flat on
 ASAP7 as `pavia_efe`, with a 1.0 GHz core clock at SS, 0.63 V, 100 C, ten SRAM macros and an APB register port.
 
-![floorplan of releases 1.1.1 and 1.1.2](runs/release-1.1.1.png)
+![floorplan of release 1.2](runs/release-1.2.png)
 
-The picture is the floorplan of releases 1.1.1 and 1.1.2 (one layout), drawn without wires by `make picture` from the final database: the
+The picture is the floorplan of release 1.2, drawn without wires by `make picture` from the final database: the
 ten SRAMs along the north edge (the set table `u_tset` in the south-east), the 32 lane register bands under them,
 the units' regions and the pin edges. The units of logic cells without a hierarchical name are inferred from their
 neighbours.
 
-**Status: release 1.1.2, signed off, every target met.** Release 1.1.2 is release 1.1.1's layout with new
-timing views: `make signoff` in a fresh clone of commit `4a05c16` from an empty build folder (run signoff-8) gave
-SIGNOFF PASS with nothing pending and the same `6_final.v` and `6_final.def` as release 1.1.1, and `signoff run
---release` passed. Each corner now has an early and a late timing model (`pavia_efe_<corner>_early.lib` for hold,
-read with `read_liberty -min`; `pavia_efe_<corner>_late.lib` for setup, with `-max`), whose arcs are the block's
-own earliest and latest figures with its on-chip variation inside, and whose supplies are `pg_pin` groups. The
-Liberty read-back, which failed on the early clock-to-output since release 1.0, passes at SS, TT and FF with every
-arc within its interpolation bound (`runs/release-1.1.2.rst`). The layout, and so every routed figure below, is
-that of release 1.1.1 (run signoff-7), which cut the hold buffers of release 1.0 at their cause: 2,906 hold buffers
-(211.9 um2) against 10,860 (791.7 um2), 26.8% as cells and as area, each class at most half of release 1.0's.
-Main differs from commit `4a05c16` in documents and run records, in the planted ECO cases (`scripts/eco_case/`,
-run eco-9), which the flow does not run, in the header comment that `make handoff` writes into the timing
-models (a stray tab removed), and in the folder of the bad Liberty inputs' common module
-(`tests/cases/readback/library/`). Routed figures below are from run signoff-8 (equal
-to signoff-7's) unless a row names another run; bench figures are from commit `c804530`.
+**Status: release 1.2, signed off; every requirement target met, the hold-buffer target of release 1.1 missed.**
+Release 1.2 is a new layout of the RTL of commit `745d0e6`, which mends four faults: the frame being decoded at a
+stop or at the last frame of a `FRAME_LIMIT` run keeps its loader FIFO words, the `SNAP_*` words are cleared at a
+core reset only once the APB ends are held, SNAP_PENDING and CLEAR_PENDING stay 0 as a core reset begins, and a
+`COMMAND` write with `apb_pstrb[0]` low issues no command. `make signoff` (run signoff-9) gave SIGNOFF PASS with
+nothing pending, and `signoff run --release` passed (`runs/release-1.2.rst`). It ran in this repository's
+checkout at commit `db437e0`, with no uncommitted file, on a build folder that was empty when the layout stages
+started at commit `745d0e6`; the commits between change only the testbench, its vectors and documents, none of
+the layout's inputs. It was not repeated in a separate fresh clone. The timing models, LEF, GDS, netlist, SPEF and
+constraints were written from this database by `make handoff` and read back by `make readback` with no failure.
+The new layout has 3,913 hold buffers, 36.0% of release 1.0's, but its functional-only class holds 3,596 (59.8%),
+over the half that release 1.1 set as its target (listed under Open). Routed figures below are from run
+signoff-9 unless a row names another run; bench figures are from commit `7856582`.
 
 | release | commit | run | what it is |
 |---|---|---|---|
@@ -37,28 +35,29 @@ to signoff-7's) unless a row names another run; bench figures are from commit `c
 | 1.1 | `8f4553e` | signoff-6 | hold buffers cut at their cause, core one step of eight rows lower; functional-only hold class missed |
 | 1.1.1 | `d708abd` | signoff-7 | release 1.1 with the SRAM clock fed one tree level higher; every hold class at most half of release 1.0's |
 | 1.1.2 | `4a05c16` | signoff-8 | release 1.1.1's layout with early and late timing models at each corner and supply pins in them |
+| 1.2 | `db437e0` | signoff-9 | new layout of the RTL mended at `745d0e6` (stop, core reset and COMMAND strobe faults); functional-only hold class missed |
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +78.7 ps SS, +223.3 ps TT, +291.6 ps FF; TNS 0 | signoff-8 |
-| core clock hold | 10 ps uncertainty | +7.3 ps SS, +6.1 ps TT, +3.3 ps FF; shift mode the same | signoff-8 |
-| APB clock | 100 MHz, asynchronous, 300 ps uncertainty | no miss on pclk paths | signoff-8 |
+| core clock setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +43.3 ps SS, +183.2 ps TT, +262.1 ps FF; TNS 0 | signoff-9 |
+| core clock hold | 10 ps uncertainty | +17.9 ps SS, +15.1 ps TT, +5.9 ps FF; shift mode the same | signoff-9 |
+| APB clock | 100 MHz, asynchronous, 300 ps uncertainty | no miss on pclk paths | signoff-9 |
 | layer time | at most 74 cycles | 71 cycles (`bench_layer_cycles`) | bench, workload run |
 | frame time | max(ceil(2048/G), 296 I + 80) | 0 cycles over (`bench_frame_excess_cycles`) | bench, workload run |
-| bit-exact results | records, beats, counters, accumulator equal the model | all 10 bench runs pass on the RTL, the synthesized and the final netlist | signoff-8 bench, gatesim |
-| SLVT share | at most 32% of cells | 0.16% of 62,362 | `make check-slvt`, signoff-8 |
-| utilization | 54% routed | 53.07% | `make check-outline`, signoff-8 |
-| outline | about 2:1, long edge south; die at most 26,800 um2 | core 221.4 x 110.16 um (2.01), die 25,840 um2 | `make check-outline`, signoff-8 |
-| pins | south streams in hub order, APB, clocks, resets and scan west | pass | `make check-pins`, signoff-8 |
-| bit slices | every scripted lane register in its band | pass, 7,866 registers | `make check-slices`, signoff-8 |
-| routing layers | signals on M1 to M7 | no router, DRC or LVS marker | signoff-8 |
-| static IR drop | 2.5% per rail | VDD 1.39%, VSS 1.92% at 71.4 mW (TT, workload) | signoff-8 |
-| placed cells | about 50,000 (ceiling 100,000) | 62,362 routed with 2,906 hold buffers, 58,043 synthesized, G = 3 (specification, Size) | signoff-8 |
-| hold buffers (target of release 1.1) | at most half of release 1.0's by class, as cells and area | scan only 302 (8.9%), both 0, functional only 2,604 (43.3%), total 2,906 (26.8%) | `make hold-cells`, signoff-8 |
-| clock tree | port skew within 50 ps | port skew 40.5 ps SS; clk skew over the flops 108.4 ps | signoff-8 |
-| clock slew | 60 ps at TT | 52.5 ps | signoff-8 |
-| data slew | 320 ps | 288.3 ps at SS | signoff-8 |
-| TT power | report against release 1.0 | 71.36 mW (clock 5.97, internal 62.72, switching 7.27, leakage 1.38), release 1.0 72.83 mW | signoff-8, signoff-4 |
+| bit-exact results | records, beats, counters, accumulator equal the model | all 11 bench runs pass on the RTL, the synthesized and the final netlist; the stops run at G = 6 on the RTL | signoff-9 bench, gatesim; `make bench-g6` |
+| SLVT share | at most 32% of cells | 0.19% of 63,318 | `make check-slvt`, signoff-9 |
+| utilization | 54% routed | 53.38% | `make check-outline`, signoff-9 |
+| outline | about 2:1, long edge south; die at most 26,800 um2 | core 221.4 x 110.16 um (2.01), die 25,840 um2 | `make check-outline`, signoff-9 |
+| pins | south streams in hub order, APB, clocks, resets and scan west | pass | `make check-pins`, signoff-9 |
+| bit slices | every scripted lane register in its band | pass, 7,866 registers | `make check-slices`, signoff-9 |
+| routing layers | signals on M1 to M7 | no router, DRC or LVS marker | signoff-9 |
+| static IR drop | 2.5% per rail | VDD 1.46%, VSS 2.01% at 71.6 mW (TT, workload) | signoff-9 |
+| placed cells | about 50,000 (ceiling 100,000) | 63,318 routed with 3,913 hold buffers, 57,931 synthesized, G = 3 (specification, Size) | signoff-9 |
+| hold buffers (target of release 1.1) | at most half of release 1.0's by class, as cells and area | **missed**: functional only 3,596 (59.8%, at most 3,008); scan only 316 (9.3%), both 1 (0.1%), total 3,913 (36.0%) | `make hold-cells`, signoff-9 |
+| clock tree | port skew within 50 ps | port skew 24.9 ps SS; clk skew over the flops 96.4 ps | signoff-9 |
+| clock slew | 60 ps at TT | 49.2 ps | signoff-9 |
+| data slew | 320 ps | 283.2 ps at SS | signoff-9 |
+| TT power | report against release 1.0 | 71.60 mW (clock 6.14, internal 62.83, switching 7.39, leakage 1.38), release 1.0 72.83 mW | signoff-9, signoff-4 |
 
 ## What is closed and what is open
 
@@ -67,16 +66,18 @@ Closed:
 - Specification (`doc/spec.rst`, with the floorplan and power grid), interface (`doc/interface.rst`), design review
   (`doc/design_review.rst`) and integration notes (`doc/integration.rst`, with the chip grid's connection points).
 - The bit-exact Python model (`model/`), with its self-test and the generator of the two ROM tables.
-- The RTL at full size, 3 generators (`rtl/`), frozen at commit `5e4897a` (`runs/rtl-freeze.rst`), and the
-  self-checking testbench (`tb/`) with its vectors from the model (`tests/cases/`). Mutants and coverage pass and
-  run in CI.
+- The RTL at full size, 3 generators (`rtl/`), frozen at commit `5e4897a` (`runs/rtl-freeze.rst`) and changed once
+  since, at commit `745d0e6`, to mend four faults at a stop, at a core reset and on COMMAND strobes, and the
+  self-checking testbench (`tb/`) with its vectors from the model (`tests/cases/`), which has a test for each of the
+  four that fails on the RTL before the change (`runs/bench-5.rst`). Mutants and coverage pass and run in CI.
 - Mode constraints and the flow from synthesis to GDS: scan stitching (seven chains on `clk`, one on `pclk`, stitched
   again by clock leaf net after the clock tree), clock trees, global and detailed routing, the scripted ECO stage,
   fill, GDS and hand-off views.
 - The project's own checks (`make checks`): SLVT share, outline and utilization, pins, slices, the four-state reset
   simulation and the scan shift simulation, each seen to fail on its bad inputs (`make checks-bad`, release 1.1.2).
 - SIGNOFF PASS from a clean checkout for releases 1.0 (signoff-4), 1.0.1 (signoff-5), 1.1 (signoff-6), 1.1.1
-  (signoff-7) and 1.1.2 (signoff-8).
+  (signoff-7) and 1.1.2 (signoff-8), each in a fresh clone, and for release 1.2 (signoff-9) in this repository's
+  checkout with no uncommitted file and a build folder that began empty.
 - Hand-off views written from the final database (`make handoff`) and read back by tools (`make readback`): the LEF
   in OpenROAD against the routed database, the GDS in KLayout, the netlist's ports against the LEF and Liberty, each
   corner's pair of timing models in OpenSTA against the netlist with its SPEF, and the written constraints in
@@ -106,6 +107,8 @@ Closed:
   hold-5), which brings the functional-only hold cells to 2,604 (43.3% of release 1.0's) and the hold cells in all
   to 2,906 (26.8%), with +78.7 ps of setup at SS and +3.3 ps of hold at FF. The routed cells by kind are counted by
   `make cell-kinds` (its bad inputs by `make cell-kinds-bad`), which corrects the table first given for release 1.1.
+- Release 1.2 (`runs/release-1.2.rst`): the layout of the mended RTL with release 1.1.2's flow, constraints and
+  limits, +43.3 ps of setup at SS and +5.9 ps of hold at FF, and its hand-off views read back with no failure.
 
 Open:
 
@@ -124,10 +127,19 @@ Open:
   routed clean too. A second forced case (the obstruction on M1, V1 and M2 around the pin) left two markers against
   a kept clock wire after its first pass (1,827 s) and went on to the whole-block route, which was still running at
   this landing. The local recovery passes and the whole-block route's end therefore have no measured times,
-  markers or slack (`runs/eco-9.rst`).
+  markers or slack (`runs/eco-9.rst`). The planted cases (`make eco-case*`) ran at commit `3913036` on release
+  1.1.1's layout and were not run on release 1.2's. Release 1.2's own ECO stage (361 hold buffers) also routed clean
+  in its first pass (2,774 s).
 - The flow's stage sessions still read the constraints before the parasitics, so each port delay's reference
-  register is picked on estimated wires and can arrive some ps away from sign-off's. Changing the order can change
-  the layout, so it waits for the next layout release.
+  register is picked on estimated wires and can arrive some ps away from sign-off's. Release 1.2 kept the order,
+  since its change was limited to the four RTL faults.
+- Release 1.2 misses the hold-buffer target of release 1.1 in one class: 3,596 functional-only hold cells, 59.8% of
+  release 1.0's 6,017 (target at most 3,008), against 2,604 in release 1.1.1. The other classes and the total stay
+  under half (total 3,913, 36.0%). By stage, the clock tree stage inserted 2,944 (release 1.1.1: 2,537), global
+  route 608 (199) and the ECO stage 361 (170). The cause in the new placement has not been measured; `make
+  analysis` was not run on release 1.2. Sign-off does not judge the count, and every hold figure passes.
+- Release 1.2's `make signoff` ran in this repository's checkout, not in a separate fresh clone; a fresh-clone
+  rebuild of commit `db437e0` or later has not been run.
 
 ## Testbench
 
@@ -170,23 +182,25 @@ flat, so sign-off's timing of the one level is the flat timing and no separate f
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: model self-test and table check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the CI test command: model self-test and table check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its checks, `signoff run --early` on the placed database, and `make bench-g6` |
+| `make bench-g6` | the stops run of the testbench on a build copy of the RTL with `NUM_GENERATORS` at 6, against the model's vectors for six generators |
 | `make place` | synthesis and the physical stages through detailed placement, one database a stage under `build/flow/` |
 | `make report` | placed timing, slack by unit, congestion and the layout picture |
 | `make stitch cts route final gds` | the back-end stages, one database each |
 | `make handoff` | GDS, LEF, early and late Liberty and SPEF at SS, TT and FF, netlist and SDCs in `build/handoff/` |
 | `make readback` / `make readback-bad` | each hand-off view read back by a tool (`readback-sdc` for the constraints), and their bad inputs |
-| `make eco-case` / `eco-case-recovery` / `eco-case-round` / `eco-case-blocked` | planted ECO cases routed by the ECO stage's recovering route: one new cell against a routed pin, forty unpadded cells against routed D pins, the ECO stage's hold repair at 12 ps legalized without free sites, and a D pin under an M1 obstruction (`runs/eco-9.rst`) |
+| `make eco-case` / `eco-case-recovery` / `eco-case-round` / `eco-case-blocked` | planted ECO cases routed by the ECO stage's recovering route: one new cell against a routed pin, forty unpadded cells against routed D pins, the ECO stage's hold repair at 12 ps legalized without free sites, and a D pin under an M1 obstruction (`runs/eco-9.rst`; run at commit `3913036` on release 1.1.1's layout) |
 | `make analysis` / `make hold-cells` | the measurements of `runs/analysis-1.rst` on `build/flow`, and the hold-cell count alone |
 | `make cell-kinds` / `make cell-kinds-bad` | the routed cells of the final database by kind (specification, Size), and its bad inputs |
 | `make picture` | the floorplan picture of the final database |
-| `make signoff` | every stage to GDS, the project's own checks, then `signoff run signoff/pavia_efe.toml` (1 h 49 min at 8 threads in release 1.1.2; outside CI) |
+| `make signoff` | every stage to GDS, the project's own checks, then `signoff run signoff/pavia_efe.toml` (3 h 20 min to GDS and 35 min for the checks and sign-off at 8 threads in release 1.2; outside CI) |
 | `make checks` / `make checks-bad` | the project's own checks on the routed database, and their bad inputs |
 | `python3 model/selftest.py` | the model's self-test |
 | `python3 tests/make_cases.py` | rewrites the bench vectors in `tests/cases/` from the model |
 
 `runs/signoff.csv` holds the main figures of the last full run, written by `make signoff SIGNOFF_ARGS=--record`;
 later runs of `make signoff` compare their figures with it. `build/` is expected to be a link to a cache folder. Each stage reruns when the content of its inputs changes.
-Detailed routing and the ECO stage took 40 and 25 minutes at 8 threads in release 1.1.2 (47 and 26 in release 1.1.1, 38 and 21
+Detailed routing and the ECO stage took 101 and 51 minutes at 8 threads in release 1.2, beside testbench builds (40 and 25
+in release 1.1.2, 47 and 26 in release 1.1.1, 38 and 21
 in release 1.1, 45 to 60 each in release 1.0), at 26 and 27 GB, so two of them should not run side by side on a 48 GB
 machine. A timing-model session of `make handoff` takes about 17 minutes at 4 threads, 13 of them measuring the arcs.
