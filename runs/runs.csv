@@ -43,3 +43,4 @@ signoff-8,5e4897a,clean-checkout make signoff at 4a05c16 (SIGNOFF PASS; release 
 release-1.1.2,5e4897a,signoff-8 database with --release (SIGNOFF PASS); early and late timing models read back at every corner with no arc outside its bound,78.7,0.0,3.3,0,0,12860.3
 eco-9,5e4897a,planted ECO cases on release 1.1.1's layout: 40 and 451 cells without free sites and a pin under an obstruction; each routed clean in its first pass (recovery passes not reached),57.3,0.0,9.8,0,0,-
 signoff-9,745d0e6,make signoff at db437e0 in the repository's checkout from an empty build folder (SIGNOFF PASS; 3913 hold cells; functional-only class over half of release 1.0's),43.3,0.0,5.9,0,0,12936.5
+release-1.2,745d0e6,signoff-9 database with --release (SIGNOFF PASS); hand-off views read back with no failure; checks-bad and readback-bad all failed,43.3,0.0,5.9,0,0,12936.5

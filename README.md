@@ -74,7 +74,7 @@ Closed:
   again by clock leaf net after the clock tree), clock trees, global and detailed routing, the scripted ECO stage,
   fill, GDS and hand-off views.
 - The project's own checks (`make checks`): SLVT share, outline and utilization, pins, slices, the four-state reset
-  simulation and the scan shift simulation, each seen to fail on its bad inputs (`make checks-bad`, release 1.1.2).
+  simulation and the scan shift simulation, each seen to fail on its bad inputs (`make checks-bad`, release 1.2).
 - SIGNOFF PASS from a clean checkout for releases 1.0 (signoff-4), 1.0.1 (signoff-5), 1.1 (signoff-6), 1.1.1
   (signoff-7) and 1.1.2 (signoff-8), each in a fresh clone, and for release 1.2 (signoff-9) in this repository's
   checkout with no uncommitted file and a build folder that began empty.
@@ -82,7 +82,7 @@ Closed:
   in OpenROAD against the routed database, the GDS in KLayout, the netlist's ports against the LEF and Liberty, each
   corner's pair of timing models in OpenSTA against the netlist with its SPEF, and the written constraints in
   OpenSTA without the sign-off install at SS and FF against the source modes (`make readback-sdc`). Every read-back
-  fails on its bad inputs (`make readback-bad`, 30 cases, release 1.1.2).
+  fails on its bad inputs (`make readback-bad`, 30 cases, release 1.2).
 - Timing models that are safe at the chip (release 1.1.2): an early and a late model at each corner, measured on the
   block with its derates in place (`flow/handoff_arcs.tcl`) and written by `scripts/handoff/liberty_pair.py`, with
   clock-to-output tables over the clock pin's transition and the output load, setup and hold tables over the clock
