@@ -136,7 +136,8 @@ Open:
 - Release 1.2 misses the hold-buffer target of release 1.1 in one class: 3,596 functional-only hold cells, 59.8% of
   release 1.0's 6,017 (target at most 3,008), against 2,604 in release 1.1.1. The other classes and the total stay
   under half (total 3,913, 36.0%). By stage, the clock tree stage inserted 2,944 (release 1.1.1: 2,537), global
-  route 608 (199) and the ECO stage 361 (170). The cause in the new placement has not been measured; `make
+  route 608 (199) and the ECO stage 361 (170). The new clock tree is deeper (`clk` registers at 449 ps
+  late at SS against 384 ps, integration notes, Clocks and resets), but the cause has not been measured; `make
   analysis` was not run on release 1.2. Sign-off does not judge the count, and every hold figure passes.
 - Release 1.2's `make signoff` ran in this repository's checkout, not in a separate fresh clone; a fresh-clone
   rebuild of commit `db437e0` or later has not been run.
