@@ -200,5 +200,5 @@ A reset of one domain alone affects the ports as follows. The core domain stops 
 reset. A beat that moves at those edges is taken by the block and lost by the reset, so the hub treats a core reset as
 the end of any packet in flight. After ``rst_n`` rises, the core leaves reset at the fourth ``clk`` edge at the
 latest (the fifth where ``rst_n`` rises in the first flop's recovery window), and the load port can take a beat in
-the first cycle after that. The APB port behaves alike with ``pclk``
-and ``preset_n``, and completes a transfer in the first access after its reset ends.
+the first cycle after that. The APB domain stops and leaves reset alike
+with ``pclk`` and ``preset_n``; when a transfer completes after that reset is stated under APB transfers.
