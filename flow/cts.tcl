@@ -17,6 +17,64 @@ foreach inst [macro_instances] {
 }
 puts "Macro clock pins held out of the tree: [llength $macro_clocks]"
 
+# WIDE CLOCK GATES
+# The tree builder balances every branch to its latest. In release 1.2 that was the gate of the minima's held set,
+# 1,920 registers across all 32 lanes, whose own tree took 176 ps at SS, 46 ps more than any other branch needed,
+# so the whole tree was clocked later and each cross-branch path carried more derated clock path
+# (runs/analysis-2.rst). Each gate with more than 300 registers is therefore cloned, one gate for each group of
+# about 240 registers taken in order of x (four lanes), each placed at the centre of its group. The clones share
+# the enable and the test enable, so each register sees the same gated clock.
+proc clone_wide_gates {limit group_size} {
+  set clones 0
+  foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gclk getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+    set count [llength $sinks]
+    if {$count <= $limit} continue
+    set groups [expr {int(ceil(double($count) / $group_size))}]
+    set per [expr {int(ceil(double($count) / $groups))}]
+    set sinks [lsort -integer -index 0 $sinks]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $sinks [expr {$group * $per}] [expr {($group + 1) * $per - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 0]}]
+        set sum_y [expr {$sum_y + [lindex $member 1]}]
+      }
+      if {$group == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create [block] [$inst getMaster] "[$inst getName]_clone_$group"]
+        foreach pin {CLK ENA SE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create [block] "[$gclk getName]_clone_$group"]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+        foreach member $members {
+          set iterm [lindex $member 2]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr clones
+      }
+      $gate setLocation [expr {round($sum_x / [llength $members])}] [expr {round($sum_y / [llength $members])}]
+      $gate setPlacementStatus PLACED
+    }
+    puts "Clock gate [$inst getName]: $count registers in $groups groups"
+  }
+  return $clones
+}
+puts "Clock gate clones: [clone_wide_gates 300 240]"
+
 # CLOCK TREES
 # LVT buffers throughout. Wires are estimated on M5 (common settings), which keeps the insertion delay near
 # 300 ps instead of the platform's average-layer figure. Leaf clusters of 20 flops over 40 um gave up to 80 ps
@@ -267,6 +325,51 @@ foreach entry $macro_clocks {
   set iterm [lindex $entry 0]
   puts [format "Macro clock pin %s: late %.1f ps, early %.1f ps" [$iterm getName] \
     [arrival_ps [$iterm getName] arrival_max_rise] [arrival_ps [$iterm getName] arrival_min_rise]]
+}
+
+# MACRO FEEDS BY ARRIVAL
+# In release 1.2 the five macros that this estimate clocked 33 to 51 ps before the median register at SS took 808
+# of the 825 hold cells at SRAM inputs, and the five clocked 65 ps or more before it took 17, since the macros'
+# views ask for 50 ps of hold on every input (runs/analysis-2.rst). Each macro clock pin under 65 ps is fed one
+# level higher. The leads are all taken before any buffer moves, since each move changes the loads of two tree
+# nets: the moved buffers load the net above with their wires, which clocks the other macros up to 14 ps later.
+set macro_lead 65.0
+set median_late [lindex $register_late [expr {[llength $register_late] / 2}]]
+set raise {}
+foreach entry $macro_clocks {
+  set iterm [lindex $entry 0]
+  set lead [expr {$median_late - [arrival_ps [$iterm getName] arrival_max_rise]}]
+  if {$lead < $macro_lead} { lappend raise [list $iterm $lead] }
+}
+foreach item $raise {
+  lassign $item iterm lead
+  set buffer {}
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} { set buffer [$candidate getInst] }
+  }
+  set parent {}
+  foreach candidate [[[$buffer findITerm A] getNet] getITerms] {
+    if {[$candidate isOutputSignal]} { set parent [$candidate getInst] }
+  }
+  if {$parent eq {} || ![string match BUF* [[$parent getMaster] getName]]} {
+    error "macro clock pin [$iterm getName]: no buffer above its feed"
+  }
+  set feed [[$parent findITerm A] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed
+  puts [format "Macro clock pin %s: %.1f ps before the median register, fed one level higher" [$iterm getName] $lead]
+}
+estimate_parasitics -placement
+set register_late [lsort -real [lmap cell [all_registers -clock clk -cells] {
+  set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  arrival_ps [$clock_pin getName] arrival_max_rise
+}]]
+set median_late [lindex $register_late [expr {[llength $register_late] / 2}]]
+foreach entry $macro_clocks {
+  set iterm [lindex $entry 0]
+  puts [format "Macro clock pin %s: late %.1f ps, %.1f ps before the median register (%.1f ps)" [$iterm getName] \
+    [arrival_ps [$iterm getName] arrival_max_rise] [expr {$median_late - [arrival_ps [$iterm getName] arrival_max_rise]}] $median_late]
 }
 
 # SCAN ORDER
