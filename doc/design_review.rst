@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements alone, by work
 recomputing its budgets. A second reading of the plan added cases 15 to 20. The changes that those cases brought
 were reviewed again in the same way, against the requirements and the specification alone, which added cases 21 to
 28. A reading of the release 1.0 hand-off set against the integration notes added case 29, and the review of the
-plan for release 1.1 (fewer hold cells at their cause) cases 30 to 34. Every case below held
+plan for release 1.1 (fewer hold cells at their cause) cases 30 to 34. The measurements of release 1.2's database
+(``runs/analysis-2.rst``) added case 36. Every case below held
 for the plan or the release as it then stood, and the specification carries the fix or the stated
 behaviour. The last column names the testbench run or flow run that
 shows the fix; the bench runs are listed in the testbench section of the README.
@@ -269,6 +270,17 @@ shows the fix; the bench runs are listed in the testbench section of the README.
      - ``make readback-liberty`` at SS, TT and FF, with the interpolation bound of each arc and no optimistic arc
        over 1 ps, and its bad inputs (``make readback-liberty-bad``: the single-arc model as the early view, an
        early table 2 ps late)
+   * - 36
+     - The tree builder balances every branch to its latest. In release 1.2 that was the gate of the minima's held
+       set, 1,920 registers across all 32 lanes, and its delay buffers overshot, so the registers were clocked
+       448.6 ps late at SS (release 1.1.1: 383.5 ps) and every path between two branches carried more derated clock
+       path; five macros were clocked only 33 to 51 ps before the median register. The functional-only hold cells
+       rose to 3,596, over release 1.1's target of 3,008.
+     - serious
+     - The clock tree stage clones each gate of more than 300 registers by groups of about 240 in x, and feeds each
+       SRAM clock pin clocked less than 65 ps before the median register one level higher (``flow/cts.tcl``). At
+       global route the functional hold cells fell from 3,346 to 2,729 (run hold-8).
+     - runs hold-6 to hold-8, release 1.3 (run signoff-10)
 
 Checked and found sound in the first review: each macro port does at most one access a cycle; layer L+1 reads each
 column one cycle after layer L writes it; the value and sign memory address separation; message and saturation

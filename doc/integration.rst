@@ -8,8 +8,9 @@ arithmetic in the specification.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/`` from the routed database. Release 1.2 takes them from
-the database of run signoff-9 (commit ``db437e0``), a new layout of the mended RTL. Release 1.1.2 took them from run
+``make handoff`` writes the views into ``build/handoff/`` from the routed database. Release 1.3 takes them from
+the database of run signoff-10 (commit ``67d7bd8``), a new layout of release 1.2's RTL with the changed clock tree
+stage. Release 1.2 took them from run signoff-9 (commit ``db437e0``), a new layout of the mended RTL. Release 1.1.2 took them from run
 signoff-8 (commit ``4a05c16``), whose layout equals release 1.1.1's (run signoff-7, commit ``d708abd``); release
 1.1 took them from run signoff-6 (commit ``8f4553e``). Release
 1.0.1 took them from run signoff-5, whose layout equals that of release 1.0 (run signoff-4); it stays buildable
@@ -46,16 +47,17 @@ Every port delay counts from the clock arrival at one register of the block, whi
 ``-reference_pin``. That register is the one nearest the mean arrival of its clock's registers at all three corners,
 so the port budgets of the interface specification hold at every corner without change. A delay resolved to a number
 at one corner would be wrong at the other by the difference in insertion delay, about 190 ps on ``clk``. The
-reference registers of ``func.sdc`` in release 1.2 and their arrivals (late, early) are:
+reference registers of ``func.sdc`` in release 1.3 and their arrivals (late, early) are:
 
 ========  ===================================================================  ==================  ==================
 clock     reference register                                                   SS                  FF
 ========  ===================================================================  ==================  ==================
-``clk``   ``u_decoder.g_lane[24].u_lane.u_decisions.decisions[62]$_DFFE_PP_``  449.2 ps, 385.7 ps  272.9 ps, 237.0 ps
-``pclk``  ``u_regs.frame_limit[17]$_SDFFE_PP0P_``                              162.0 ps, 139.5 ps  97.4 ps, 84.5 ps
+``clk``   ``u_decoder.g_lane[7].u_lane.u_decisions.decisions[29]$_DFFE_PP_``   388.1 ps, 334.0 ps  233.6 ps, 203.4 ps
+``pclk``  ``u_regs.frame_limit[17]$_SDFFE_PP0P_``                              159.6 ps, 137.2 ps  95.8 ps, 83.1 ps
 ========  ===================================================================  ==================  ==================
 
-(Releases 1.1.1 and 1.1.2: ``u_loader.g_lane[26].entry[1][0]$_DFFE_PP_`` at 383.9 ps and 232.0 ps late, and
+(Release 1.2: ``u_decoder.g_lane[24].u_lane.u_decisions.decisions[62]$_DFFE_PP_`` at 449.2 ps and 272.9 ps late,
+and ``u_regs.frame_limit[17]$_SDFFE_PP0P_`` at 162.0 ps and 97.4 ps late. Releases 1.1.1 and 1.1.2: ``u_loader.g_lane[26].entry[1][0]$_DFFE_PP_`` at 383.9 ps and 232.0 ps late, and
 ``u_regs.weight_bias[0]$_SDFFE_PP0P_`` at 165.6 ps and 101.2 ps late. Release 1.1: ``u_loader.g_lane[9].entry[0][4]$_DFFE_PP_`` at 380.3 ps and 229.5 ps late, and
 ``u_regs.weight_bias[0]$_SDFFE_PP0P_`` at 158.7 ps and 96.8 ps late. Release 1.0.1: ``u_loader.g_lane[30].entry[2][3]$_DFFE_PP_`` at 398.9 ps and 242.8 ps late, and
 ``u_regs.set_first[1]$_SDFFE_PP0P_`` at 141.0 ps and 82.9 ps late.)
@@ -130,7 +132,7 @@ The block abuts the capture hub on its south edge. The three streams leave the s
 The APB port, resets, clocks and scan sit on the west edge. The hub's own flops must be within the 450 ps port
 budget of the pins, so the hub is expected to register every stream signal next to the abutment.
 
-The block is 225.72 um wide and 114.48 um high (releases 1.1 to 1.2; release 1.0 was 116.64 um high, with the same width,
+The block is 225.72 um wide and 114.48 um high (releases 1.1 to 1.3; release 1.0 was 116.64 um high, with the same width,
 pin order and connection points). The 16 engines stand side by side along the hub, each with its
 south edge on the hub, so a row of them is about 3.6 mm long. No engine may be mirrored about the vertical axis,
 which would reverse the bit order of its south buses against the hub's. The supply connection points below are in block coordinates and move with the block.
@@ -140,18 +142,19 @@ Clocks and resets
 
 ``clk`` is the core clock at 1.0 GHz and ``pclk`` the APB clock at 100 MHz. They are asynchronous, and the block
 synchronizes every crossing itself. The insertion delay from each clock pin to the block's registers in the final
-database (late arrivals at SS, early ones at FF, run signoff-9, release 1.2, from ``build/flow/reports/clock_6_final.txt``) is:
+database (late arrivals at SS, early ones at FF, run signoff-10, release 1.3, from ``build/flow/reports/clock_6_final.txt``) is:
 
 =========================  ==========================  ==========================
 clock, registers           SS, late (mean, range)      FF, early (mean, range)
 =========================  ==========================  ==========================
-``clk``, all with SRAMs    449 ps, 284 to 498 ps       237 ps, 163 to 267 ps
-``clk``, SRAM clock pins   379 ps, 284 to 420 ps       211 ps, 163 to 238 ps
-``clk``, stream ports      433 ps out, 428 ps in       230 ps out, 223 ps in
-``pclk``, all              162 ps, 154 to 175 ps       85 ps, 73 to 95 ps
+``clk``, all with SRAMs    389 ps, 198 to 427 ps       203 ps, 120 to 234 ps
+``clk``, SRAM clock pins   299 ps, 198 to 330 ps       169 ps, 120 to 192 ps
+``clk``, stream ports      374 ps out, 376 ps in       196 ps out, 194 ps in
+``pclk``, all              160 ps, 152 to 173 ps       83 ps, 72 to 94 ps
 =========================  ==========================  ==========================
 
-Releases 1.1.1 and 1.1.2 (run signoff-7) clocked the ``clk`` registers at 384 ps (206 to 442 ps) late at SS and
+Release 1.2 (run signoff-9) clocked the ``clk`` registers at 449 ps (284 to 498 ps) late at SS and 237 ps early at
+FF, the SRAM clock pins at 379 ps and 211 ps. Releases 1.1.1 and 1.1.2 (run signoff-7) clocked the ``clk`` registers at 384 ps (206 to 442 ps) late at SS and
 201 ps early at FF, the SRAM clock pins at 321 ps and 178 ps, and ``pclk`` at 168 ps and 89 ps.
 
 The SRAM clock pins are clocked before the flops, the trapping-set macro first, so that their 50 ps input hold
@@ -219,9 +222,9 @@ VDD    10.76, 53.96, 97.16, 140.36, 183.56          14.4, 57.6, 100.8
 VSS    29.16, 72.36, 115.56, 158.76, 201.96         14.4, 57.6, 100.8
 =====  ==========================================  ===================
 
-Static drop inside the block is held to 2.5% of each rail when fed from these points. Run signoff-9 (release 1.2) gives 1.46% on
-VDD and 2.01% on VSS at 71.6 mW (TT, the sustained workload's activity; runs signoff-7 and signoff-8 gave 1.39% and
-1.92%), and the chip's share of the drop comes on
+Static drop inside the block is held to 2.5% of each rail when fed from these points. Run signoff-10 (release 1.3) gives 1.43% on
+VDD and 2.03% on VSS at 71.5 mW (TT, the sustained workload's activity; run signoff-9 gave 1.46% and 2.01%, runs
+signoff-7 and signoff-8 1.39% and 1.92%), and the chip's share of the drop comes on
 top of it. The estimate counts at least 3 mW for each two-port register file and 2 mW for the
 single-port RAM. Their Liberty views give 5.5 and 2.8 mW at the workload's activity (run signoff-2), so no power is added.
 

@@ -44,3 +44,12 @@ release-1.1.2,5e4897a,signoff-8 database with --release (SIGNOFF PASS); early an
 eco-9,5e4897a,planted ECO cases on release 1.1.1's layout: 40 and 451 cells without free sites and a pin under an obstruction; each routed clean in its first pass (recovery passes not reached),57.3,0.0,9.8,0,0,-
 signoff-9,745d0e6,make signoff at db437e0 in the repository's checkout from an empty build folder (SIGNOFF PASS; 3913 hold cells; functional-only class over half of release 1.0's),43.3,0.0,5.9,0,0,12936.5
 release-1.2,745d0e6,signoff-9 database with --release (SIGNOFF PASS); hand-off views read back with no failure; checks-bad and readback-bad all failed,43.3,0.0,5.9,0,0,12936.5
+tree-1,745d0e6,clock tree stage on release 1.2's stitched database: tree builder's delay buffers removed and every branch raised to the latest by BUFx4 chains (3873 functional hold cells in the first pass; stopped),-,-,-,-,-,-
+tree-2,745d0e6,tree-1 with the wide clock gates cloned (2968 functional hold cells in the first pass; stopped),-,-,-,-,-,-
+tree-4,745d0e6,clock gates moved onto the register tree (median register 756.5 ps at SS; stopped),-,-,-,-,-,-
+hold-6,745d0e6,clock tree and global route on release 1.2's stitched database with clock gates over 300 registers cloned (3073 functional hold cells),39.0,0.0,4.95,0,-,12970
+hold-7,745d0e6,clock tree and global route on release 1.2's stitched database with macro clock pins under 65 ps fed one level up (2866 functional hold cells),31.4,0.0,5.95,0,-,12958
+hold-8,745d0e6,hold-6 and hold-7 together (2729 functional hold cells at global route),32.6,0.0,5.37,0,-,12944
+hold-9,745d0e6,hold-8 with clock gates over 150 registers cloned in groups of 120 (2692 functional hold cells at the tree stage; stopped),-,-,-,-,-,-
+signoff-10,745d0e6,make signoff at 67d7bd8 on hold-8's clock tree and global route databases (SIGNOFF PASS; 3061 hold cells; functional-only class 2792),58.8,0.0,8.2,0,0,12872.5
+release-1.3,745d0e6,signoff-10 database with --release (SIGNOFF PASS); hand-off views read back with no failure,58.8,0.0,8.2,0,0,12872.5

@@ -7,26 +7,27 @@ offset min-sum decoder decodes each frame, and each failing frame adds its likel
 accumulator and is reported as a 64-bit record and a 2,048-bit error pattern. The block is hardened flat on
 ASAP7 as `pavia_efe`, with a 1.0 GHz core clock at SS, 0.63 V, 100 C, ten SRAM macros and an APB register port.
 
-![floorplan of release 1.2](runs/release-1.2.png)
+![floorplan of release 1.3](runs/release-1.3.png)
 
-The picture is the floorplan of release 1.2, drawn without wires by `make picture` from the final database: the
+The picture is the floorplan of release 1.3, drawn without wires by `make picture` from the final database: the
 ten SRAMs along the north edge (the set table `u_tset` in the south-east), the 32 lane register bands under them,
 the units' regions and the pin edges. The units of logic cells without a hierarchical name are inferred from their
 neighbours.
 
-**Status: release 1.2, signed off; every requirement target met, the hold-buffer target of release 1.1 missed.**
-Release 1.2 is a new layout of the RTL of commit `745d0e6`, which mends four faults: the frame being decoded at a
-stop or at the last frame of a `FRAME_LIMIT` run keeps its loader FIFO words, the `SNAP_*` words are cleared at a
-core reset only once the APB ends are held, SNAP_PENDING and CLEAR_PENDING stay 0 as a core reset begins, and a
-`COMMAND` write with `apb_pstrb[0]` low issues no command. `make signoff` (run signoff-9) gave SIGNOFF PASS with
-nothing pending, and `signoff run --release` passed (`runs/release-1.2.rst`). It ran in this repository's
-checkout at commit `db437e0`, with no uncommitted file, on a build folder that was empty when the layout stages
-started at commit `745d0e6`; the commits between change only the testbench, its vectors and documents, none of
-the layout's inputs. It was not repeated in a separate fresh clone. The timing models, LEF, GDS, netlist, SPEF and
-constraints were written from this database by `make handoff` and read back by `make readback` with no failure.
-The new layout has 3,913 hold buffers, 36.0% of release 1.0's, but its functional-only class holds 3,596 (59.8%),
-over the half that release 1.1 set as its target (listed under Open). Routed figures below are from run
-signoff-9 unless a row names another run; bench figures are from commit `7856582`.
+**Status: release 1.3, signed off; every requirement target and release 1.1's hold-buffer target met.**
+Release 1.3 is a new layout of the RTL of commit `745d0e6` (release 1.2's) with a changed clock tree stage
+(commit `c465faf`): each clock gate of more than 300 registers is cloned by groups of about 240 registers before
+the tree is built, and each SRAM clock pin clocked less than 65 ps before the median register is fed one tree level
+higher. Both changes follow from the measurements of release 1.2's database (`runs/analysis-2.rst`) and were judged
+at global route (`runs/hold-6.rst`). The functional-only hold cells fell from 3,596 to 2,792 (46.4% of release
+1.0's, target at most 3,008), and setup at SS rose from +43.3 to +58.8 ps. `make signoff` (run signoff-10) gave
+SIGNOFF PASS with nothing pending, and `signoff run --release` passed (`runs/release-1.3.rst`). It ran in a clone of
+commit `67d7bd8` whose build folder already held the stages up to global routing: the clock tree and global route
+databases are those of run hold-8 (4 threads), and detailed routing, the ECO stage, the final stage and the GDS ran
+at 8 threads with `make gds` at commit `c465faf`; the commits between change only documents. It was not repeated
+from an empty build folder. The timing models, LEF, GDS, netlist, SPEF and constraints were written from this
+database by `make handoff` and read back by `make readback`. Routed figures below are from run signoff-10 unless a
+row names another run; bench figures are from commit `7856582`.
 
 | release | commit | run | what it is |
 |---|---|---|---|
@@ -36,28 +37,29 @@ signoff-9 unless a row names another run; bench figures are from commit `7856582
 | 1.1.1 | `d708abd` | signoff-7 | release 1.1 with the SRAM clock fed one tree level higher; every hold class at most half of release 1.0's |
 | 1.1.2 | `4a05c16` | signoff-8 | release 1.1.1's layout with early and late timing models at each corner and supply pins in them |
 | 1.2 | `db437e0` | signoff-9 | new layout of the RTL mended at `745d0e6` (stop, core reset and COMMAND strobe faults); functional-only hold class missed |
+| 1.3 | `67d7bd8` | signoff-10 | release 1.2's RTL with wide clock gates cloned and SRAM clock pins fed by arrival; every hold class at most half of release 1.0's |
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +43.3 ps SS, +183.2 ps TT, +262.1 ps FF; TNS 0 | signoff-9 |
-| core clock hold | 10 ps uncertainty | +17.9 ps SS, +15.1 ps TT, +5.9 ps FF; shift mode the same | signoff-9 |
-| APB clock | 100 MHz, asynchronous, 300 ps uncertainty | no miss on pclk paths | signoff-9 |
+| core clock setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +58.8 ps SS, +213.0 ps TT, +284.2 ps FF; TNS 0 | signoff-10 |
+| core clock hold | 10 ps uncertainty | +13.2 ps SS, +14.1 ps TT, +8.2 ps FF; shift mode the same | signoff-10 |
+| APB clock | 100 MHz, asynchronous, 300 ps uncertainty | no miss on pclk paths | signoff-10 |
 | layer time | at most 74 cycles | 71 cycles (`bench_layer_cycles`) | bench, workload run |
 | frame time | max(ceil(2048/G), 296 I + 80) | 0 cycles over (`bench_frame_excess_cycles`) | bench, workload run |
-| bit-exact results | records, beats, counters, accumulator equal the model | all 11 bench runs pass on the RTL, the synthesized and the final netlist; the stops run at G = 6 on the RTL | signoff-9 bench, gatesim; `make bench-g6` |
-| SLVT share | at most 32% of cells | 0.19% of 63,318 | `make check-slvt`, signoff-9 |
-| utilization | 54% routed | 53.38% | `make check-outline`, signoff-9 |
-| outline | about 2:1, long edge south; die at most 26,800 um2 | core 221.4 x 110.16 um (2.01), die 25,840 um2 | `make check-outline`, signoff-9 |
-| pins | south streams in hub order, APB, clocks, resets and scan west | pass | `make check-pins`, signoff-9 |
-| bit slices | every scripted lane register in its band | pass, 7,866 registers | `make check-slices`, signoff-9 |
-| routing layers | signals on M1 to M7 | no router, DRC or LVS marker | signoff-9 |
-| static IR drop | 2.5% per rail | VDD 1.46%, VSS 2.01% at 71.6 mW (TT, workload) | signoff-9 |
-| placed cells | about 50,000 (ceiling 100,000) | 63,318 routed with 3,913 hold buffers, 57,931 synthesized, G = 3 (specification, Size) | signoff-9 |
-| hold buffers (target of release 1.1) | at most half of release 1.0's by class, as cells and area | **missed**: functional only 3,596 (59.8%, at most 3,008); scan only 316 (9.3%), both 1 (0.1%), total 3,913 (36.0%) | `make hold-cells`, signoff-9 |
-| clock tree | port skew within 50 ps | port skew 24.9 ps SS; clk skew over the flops 96.4 ps | signoff-9 |
-| clock slew | 60 ps at TT | 49.2 ps | signoff-9 |
-| data slew | 320 ps | 283.2 ps at SS | signoff-9 |
-| TT power | report against release 1.0 | 71.60 mW (clock 6.14, internal 62.83, switching 7.39, leakage 1.38), release 1.0 72.83 mW | signoff-9, signoff-4 |
+| bit-exact results | records, beats, counters, accumulator equal the model | all 11 bench runs pass on the RTL, the synthesized and the final netlist; the stops run at G = 6 on the RTL | signoff-10 bench, gatesim; `make bench-g6` |
+| SLVT share | at most 32% of cells | 0.19% of 62,470 | `make check-slvt`, signoff-10 |
+| utilization | 54% routed | 53.12% | `make check-outline`, signoff-10 |
+| outline | about 2:1, long edge south; die at most 26,800 um2 | core 221.4 x 110.16 um (2.01), die 25,840 um2 | `make check-outline`, signoff-10 |
+| pins | south streams in hub order, APB, clocks, resets and scan west | pass | `make check-pins`, signoff-10 |
+| bit slices | every scripted lane register in its band | pass, 7,866 registers | `make check-slices`, signoff-10 |
+| routing layers | signals on M1 to M7 | no router, DRC or LVS marker | signoff-10 |
+| static IR drop | 2.5% per rail | VDD 1.43%, VSS 2.03% at 71.5 mW (TT, workload) | signoff-10 |
+| placed cells | about 50,000 (ceiling 100,000) | 62,470 routed with 3,061 hold buffers, 57,931 synthesized, G = 3 (specification, Size) | signoff-10 |
+| hold buffers (target of release 1.1) | at most half of release 1.0's by class, as cells and area | met: functional only 2,792 (46.4%, at most 3,008); scan only 268 (7.9%), both 1 (0.1%), total 3,061 (28.2%) | `make hold-cells`, signoff-10 |
+| clock tree | port skew within 50 ps | port skew 30.2 ps SS; clk skew over the flops 78.5 ps | signoff-10 |
+| clock slew | 60 ps at TT | 50.9 ps | signoff-10 |
+| data slew | 320 ps | 300.8 ps at SS | signoff-10 |
+| TT power | report against release 1.0 | 71.55 mW (clock 6.12, internal 62.80, switching 7.37, leakage 1.38), release 1.0 72.83 mW | signoff-10, signoff-4 |
 
 ## What is closed and what is open
 
@@ -74,15 +76,16 @@ Closed:
   again by clock leaf net after the clock tree), clock trees, global and detailed routing, the scripted ECO stage,
   fill, GDS and hand-off views.
 - The project's own checks (`make checks`): SLVT share, outline and utilization, pins, slices, the four-state reset
-  simulation and the scan shift simulation, each seen to fail on its bad inputs (`make checks-bad`, release 1.2).
+  simulation and the scan shift simulation, each seen to fail on its bad inputs (`make checks-bad`, release 1.3).
 - SIGNOFF PASS from a clean checkout for releases 1.0 (signoff-4), 1.0.1 (signoff-5), 1.1 (signoff-6), 1.1.1
-  (signoff-7) and 1.1.2 (signoff-8), each in a fresh clone, and for release 1.2 (signoff-9) in this repository's
-  checkout with no uncommitted file and a build folder that began empty.
+  (signoff-7) and 1.1.2 (signoff-8), each in a fresh clone, for release 1.2 (signoff-9) in this repository's
+  checkout with no uncommitted file and a build folder that began empty, and for release 1.3 (signoff-10) in a
+  clone whose build folder held the stages up to global routing from run hold-8.
 - Hand-off views written from the final database (`make handoff`) and read back by tools (`make readback`): the LEF
   in OpenROAD against the routed database, the GDS in KLayout, the netlist's ports against the LEF and Liberty, each
   corner's pair of timing models in OpenSTA against the netlist with its SPEF, and the written constraints in
   OpenSTA without the sign-off install at SS and FF against the source modes (`make readback-sdc`). Every read-back
-  fails on its bad inputs (`make readback-bad`, 30 cases, release 1.2).
+  fails on its bad inputs (`make readback-bad`, 30 cases, release 1.3).
 - Timing models that are safe at the chip (release 1.1.2): an early and a late model at each corner, measured on the
   block with its derates in place (`flow/handoff_arcs.tcl`) and written by `scripts/handoff/liberty_pair.py`, with
   clock-to-output tables over the clock pin's transition and the output load, setup and hold tables over the clock
@@ -109,6 +112,12 @@ Closed:
   `make cell-kinds` (its bad inputs by `make cell-kinds-bad`), which corrects the table first given for release 1.1.
 - Release 1.2 (`runs/release-1.2.rst`): the layout of the mended RTL with release 1.1.2's flow, constraints and
   limits, +43.3 ps of setup at SS and +5.9 ps of hold at FF, and its hand-off views read back with no failure.
+- Measurements on the release 1.2 database (`runs/analysis-2.rst`, `make analysis`), which named why its
+  functional-only hold cells rose: the tree builder balanced every branch to a 1,920-register clock gate and
+  overshot, and five SRAMs were clocked only 33 to 51 ps before the median register.
+- Release 1.3 (`runs/release-1.3.rst`): wide clock gates cloned and SRAM clock pins fed by arrival (runs hold-6 to
+  hold-8, `runs/hold-6.rst`), which brings the functional-only hold cells to 2,792 (46.4% of release 1.0's) and the
+  hold cells in all to 3,061 (28.2%), with +58.8 ps of setup at SS and +8.2 ps of hold at FF.
 
 Open:
 
@@ -128,19 +137,15 @@ Open:
   a kept clock wire after its first pass (1,827 s) and went on to the whole-block route, which was still running at
   this landing. The local recovery passes and the whole-block route's end therefore have no measured times,
   markers or slack (`runs/eco-9.rst`). The planted cases (`make eco-case*`) ran at commit `3913036` on release
-  1.1.1's layout and were not run on release 1.2's. Release 1.2's own ECO stage (361 hold buffers) also routed clean
-  in its first pass (2,774 s).
+  1.1.1's layout and were not run on release 1.2's or 1.3's. The ECO stages of releases 1.2 (361 hold buffers) and
+  1.3 (155) also routed clean in their first pass (2,774 and 2,739 s).
 - The flow's stage sessions still read the constraints before the parasitics, so each port delay's reference
-  register is picked on estimated wires and can arrive some ps away from sign-off's. Release 1.2 kept the order,
-  since its change was limited to the four RTL faults.
-- Release 1.2 misses the hold-buffer target of release 1.1 in one class: 3,596 functional-only hold cells, 59.8% of
-  release 1.0's 6,017 (target at most 3,008), against 2,604 in release 1.1.1. The other classes and the total stay
-  under half (total 3,913, 36.0%). By stage, the clock tree stage inserted 2,944 (release 1.1.1: 2,537), global
-  route 608 (199) and the ECO stage 361 (170). The new clock tree is deeper (`clk` registers at 449 ps
-  late at SS against 384 ps, integration notes, Clocks and resets), but the cause has not been measured; `make
-  analysis` was not run on release 1.2. Sign-off does not judge the count, and every hold figure passes.
-- Release 1.2's `make signoff` ran in this repository's checkout, not in a separate fresh clone; a fresh-clone
-  rebuild of commit `db437e0` or later has not been run.
+  register is picked on estimated wires and can arrive some ps away from sign-off's. Releases 1.2 and 1.3 kept the
+  order, since their changes were limited to the four RTL faults and to the clock tree stage.
+- Release 1.3's `make signoff` ran in a clone of commit `67d7bd8` on a build folder that already held the stages up
+  to global routing, whose clock tree and global route databases came from run hold-8 at 4 threads (the clock tree
+  database is byte for byte the same at 6 threads, and the global route database's DEF and route guides too). A
+  rebuild from an empty build folder at 8 threads has not been run for release 1.2 or 1.3.
 
 ## Testbench
 
@@ -194,14 +199,14 @@ flat, so sign-off's timing of the one level is the flat timing and no separate f
 | `make analysis` / `make hold-cells` | the measurements of `runs/analysis-1.rst` on `build/flow`, and the hold-cell count alone |
 | `make cell-kinds` / `make cell-kinds-bad` | the routed cells of the final database by kind (specification, Size), and its bad inputs |
 | `make picture` | the floorplan picture of the final database |
-| `make signoff` | every stage to GDS, the project's own checks, then `signoff run signoff/pavia_efe.toml` (3 h 20 min to GDS and 35 min for the checks and sign-off at 8 threads in release 1.2; outside CI) |
+| `make signoff` | every stage to GDS, the project's own checks, then `signoff run signoff/pavia_efe.toml` (3 h 20 min to GDS and 35 min for the checks and sign-off at 8 threads in release 1.2; in release 1.3, 2 h 34 min from global route to GDS; outside CI) |
 | `make checks` / `make checks-bad` | the project's own checks on the routed database, and their bad inputs |
 | `python3 model/selftest.py` | the model's self-test |
 | `python3 tests/make_cases.py` | rewrites the bench vectors in `tests/cases/` from the model |
 
 `runs/signoff.csv` holds the main figures of the last full run, written by `make signoff SIGNOFF_ARGS=--record`;
 later runs of `make signoff` compare their figures with it. `build/` is expected to be a link to a cache folder. Each stage reruns when the content of its inputs changes.
-Detailed routing and the ECO stage took 101 and 51 minutes at 8 threads in release 1.2, beside testbench builds (40 and 25
+Detailed routing and the ECO stage took 98 and 51 minutes at 8 threads in release 1.3 (beside a 6-thread global route for 20 minutes), 101 and 51 in release 1.2, beside testbench builds (40 and 25
 in release 1.1.2, 47 and 26 in release 1.1.1, 38 and 21
 in release 1.1, 45 to 60 each in release 1.0), at 26 and 27 GB, so two of them should not run side by side on a 48 GB
 machine. A timing-model session of `make handoff` takes about 17 minutes at 4 threads, 13 of them measuring the arcs.
