@@ -25,9 +25,11 @@ if {[file extension $input] eq ".v"} {
 }
 
 # Class of each name, first match wins. Synthesis names its cells _N_ or by the register or net they come from
-# (with a $ or a hierarchy dot); the flow's stages name theirs by a prefix and a number.
+# (with a $ or a hierarchy dot); the flow's stages name theirs by a prefix and a number, and the clock tree stage
+# names a clone of a synthesized clock gate after the gate with _clone_ and a number.
 set classes {
   logic   {logic from synthesis and scan}      {^_[0-9]+_$|[$.]}
+  gates   {clock gates cloned at the tree}     {^_[0-9]+__clone_[0-9]+$}
   hold    {hold buffers}                       {^hold[0-9]+$}
   repair  {repair buffers (placement to ECO)}  {^((place|wire|eco|load_slew|rebuffer|split|gain|max_cap|max_length)[0-9]+|eco_wire_buffer_[0-9]+)$}
   clock   {clock tree buffers and loads}       {^(clkbuf_|delaybuf_|clkload[0-9]+$)}
