@@ -146,6 +146,9 @@ Open:
   to global routing, whose clock tree and global route databases came from run hold-8 at 4 threads (the clock tree
   database is byte for byte the same at 6 threads, and the global route database's DEF and route guides too). A
   rebuild from an empty build folder at 8 threads has not been run for release 1.2 or 1.3.
+- In release 1.3 the failure unit's flop-to-flop hold cells rose from 738 to 1,060, and 101 cells stand on paths
+  from the trapping-set and sign macros' outputs (median hold slack 108 ps at FF); neither was traced, and `make
+  analysis` was not run on release 1.3 (`runs/release-1.3.rst`, Hold buffers). The margin to the target is 216 cells.
 
 ## Testbench
 
