@@ -199,7 +199,7 @@ flat, so sign-off's timing of the one level is the flat timing and no separate f
 | `make handoff` | GDS, LEF, early and late Liberty and SPEF at SS, TT and FF, netlist and SDCs in `build/handoff/` |
 | `make readback` / `make readback-bad` | each hand-off view read back by a tool (`readback-sdc` for the constraints), and their bad inputs |
 | `make eco-case` / `eco-case-recovery` / `eco-case-round` / `eco-case-blocked` | planted ECO cases routed by the ECO stage's recovering route: one new cell against a routed pin, forty unpadded cells against routed D pins, the ECO stage's hold repair at 12 ps legalized without free sites, and a D pin under an M1 obstruction (`runs/eco-9.rst`; run at commit `3913036` on release 1.1.1's layout) |
-| `make analysis` / `make hold-cells` | the measurements of `runs/analysis-1.rst` on `build/flow`, and the hold-cell count alone |
+| `make analysis` / `make hold-cells` | the measurements of `runs/analysis-1.rst` and `runs/analysis-2.rst` on `build/flow`, and the hold-cell count alone |
 | `make cell-kinds` / `make cell-kinds-bad` | the routed cells of the final database by kind (specification, Size), and its bad inputs |
 | `make picture` | the floorplan picture of the final database |
 | `make signoff` | every stage to GDS, the project's own checks, then `signoff run signoff/pavia_efe.toml` (3 h 20 min to GDS and 35 min for the checks and sign-off at 8 threads in release 1.2; in release 1.3, 2 h 34 min from global route to GDS; outside CI) |
