@@ -115,6 +115,8 @@ Closed:
 - Measurements on the release 1.2 database (`runs/analysis-2.rst`, `make analysis`), which named why its
   functional-only hold cells rose: the tree builder balanced every branch to a 1,920-register clock gate and
   overshot, and five SRAMs were clocked only 33 to 51 ps before the median register.
+- Measurements on the release 1.3 database (`runs/analysis-3.rst`, `make analysis`), which named why its failure
+  unit's flop-to-flop hold cells and those behind the trapping-set macro rose.
 - Release 1.3 (`runs/release-1.3.rst`): wide clock gates cloned and SRAM clock pins fed by arrival (runs hold-6 to
   hold-8, `runs/hold-6.rst`), which brings the functional-only hold cells to 2,792 (46.4% of release 1.0's) and the
   hold cells in all to 3,061 (28.2%), with +58.8 ps of setup at SS and +8.2 ps of hold at FF.
@@ -146,9 +148,13 @@ Open:
   to global routing, whose clock tree and global route databases came from run hold-8 at 4 threads (the clock tree
   database is byte for byte the same at 6 threads, and the global route database's DEF and route guides too). A
   rebuild from an empty build folder at 8 threads has not been run for release 1.2 or 1.3.
-- In release 1.3 the failure unit's flop-to-flop hold cells rose from 738 to 1,060, and 101 cells stand on paths
-  from the trapping-set and sign macros' outputs (median hold slack 108 ps at FF); neither was traced, and `make
-  analysis` was not run on release 1.3 (`runs/release-1.3.rst`, Hold buffers). The margin to the target is 216 cells.
+- Two groups of hold cells rose in release 1.3 against release 1.2 and are traced but not mended (`make analysis`,
+  `runs/analysis-3.rst`). The failure unit's flop-to-flop cells (738 to 1,060) stand on plain register copies into
+  the 288 registers of the clock gate `_93001_`, which the tree now clocks 4 to 17 ps after the registers that load
+  them at FF (means by register group), where release 1.2 clocked them from 8 ps before to 3 ps after. The 101 cells on paths from SRAM outputs stand
+  behind the trapping-set macro, whose clock pin the clock tree stage now hangs one buffer below the root, since
+  its walk of three buffers above the nearest leaf counts the tree builder's delay buffers; its read data then
+  bind hold at SS (+13.8 ps). The margin to the hold-cell target is 216 cells.
 
 ## Testbench
 
@@ -199,7 +205,7 @@ flat, so sign-off's timing of the one level is the flat timing and no separate f
 | `make handoff` | GDS, LEF, early and late Liberty and SPEF at SS, TT and FF, netlist and SDCs in `build/handoff/` |
 | `make readback` / `make readback-bad` | each hand-off view read back by a tool (`readback-sdc` for the constraints), and their bad inputs |
 | `make eco-case` / `eco-case-recovery` / `eco-case-round` / `eco-case-blocked` | planted ECO cases routed by the ECO stage's recovering route: one new cell against a routed pin, forty unpadded cells against routed D pins, the ECO stage's hold repair at 12 ps legalized without free sites, and a D pin under an M1 obstruction (`runs/eco-9.rst`; run at commit `3913036` on release 1.1.1's layout) |
-| `make analysis` / `make hold-cells` | the measurements of `runs/analysis-1.rst` and `runs/analysis-2.rst` on `build/flow`, and the hold-cell count alone |
+| `make analysis` / `make hold-cells` | the measurements of `runs/analysis-1.rst` to `runs/analysis-3.rst` on `build/flow`, and the hold-cell count alone |
 | `make cell-kinds` / `make cell-kinds-bad` | the routed cells of the final database by kind (specification, Size), and its bad inputs |
 | `make picture` | the floorplan picture of the final database |
 | `make signoff` | every stage to GDS, the project's own checks, then `signoff run signoff/pavia_efe.toml` (3 h 20 min to GDS and 35 min for the checks and sign-off at 8 threads in release 1.2; in release 1.3, 2 h 34 min from global route to GDS; outside CI) |
