@@ -280,7 +280,7 @@ shows the fix; the bench runs are listed in the testbench section of the README.
      - The clock tree stage clones each gate of more than 300 registers by groups of about 240 in x, and feeds each
        SRAM clock pin clocked less than 65 ps before the median register one level higher (``flow/cts.tcl``). At
        global route the functional hold cells fell from 3,346 to 2,729 (run hold-8).
-     - runs hold-6 to hold-8, release 1.3 (run signoff-10)
+     - runs hold-6 to hold-8, release 1.3 (runs signoff-10 and signoff-11)
 
 Checked and found sound in the first review: each macro port does at most one access a cycle; layer L+1 reads each
 column one cycle after layer L writes it; the value and sign memory address separation; message and saturation

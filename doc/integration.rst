@@ -9,8 +9,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed database. Release 1.3 takes them from
-the database of run signoff-10 (commit ``67d7bd8``), a new layout of release 1.2's RTL with the changed clock tree
-stage. Release 1.2 took them from run signoff-9 (commit ``db437e0``), a new layout of the mended RTL. Release 1.1.2 took them from run
+the database of run signoff-11 (commit ``d66e8d5``, rebuilt from an empty build folder), a new layout of release
+1.2's RTL with the changed clock tree stage. Release 1.2 took them from run signoff-9 (commit ``db437e0``), a new layout of the mended RTL. Release 1.1.2 took them from run
 signoff-8 (commit ``4a05c16``), whose layout equals release 1.1.1's (run signoff-7, commit ``d708abd``); release
 1.1 took them from run signoff-6 (commit ``8f4553e``). Release
 1.0.1 took them from run signoff-5, whose layout equals that of release 1.0 (run signoff-4); it stays buildable
@@ -142,7 +142,7 @@ Clocks and resets
 
 ``clk`` is the core clock at 1.0 GHz and ``pclk`` the APB clock at 100 MHz. They are asynchronous, and the block
 synchronizes every crossing itself. The insertion delay from each clock pin to the block's registers in the final
-database (late arrivals at SS, early ones at FF, run signoff-10, release 1.3, from ``build/flow/reports/clock_6_final.txt``) is:
+database (late arrivals at SS, early ones at FF, run signoff-11, release 1.3, from ``build/flow/reports/clock_6_final.txt``) is:
 
 =========================  ==========================  ==========================
 clock, registers           SS, late (mean, range)      FF, early (mean, range)
@@ -222,7 +222,7 @@ VDD    10.76, 53.96, 97.16, 140.36, 183.56          14.4, 57.6, 100.8
 VSS    29.16, 72.36, 115.56, 158.76, 201.96         14.4, 57.6, 100.8
 =====  ==========================================  ===================
 
-Static drop inside the block is held to 2.5% of each rail when fed from these points. Run signoff-10 (release 1.3) gives 1.43% on
+Static drop inside the block is held to 2.5% of each rail when fed from these points. Run signoff-11 (release 1.3) gives 1.43% on
 VDD and 2.03% on VSS at 71.5 mW (TT, the sustained workload's activity; run signoff-9 gave 1.46% and 2.01%, runs
 signoff-7 and signoff-8 1.39% and 1.92%), and the chip's share of the drop comes on
 top of it. The estimate counts at least 3 mW for each two-port register file and 2 mW for the

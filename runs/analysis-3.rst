@@ -37,9 +37,9 @@ What was run
 ``build/flow`` and ``build/signoff_full``), at 4 threads, one session at a time, 50 min 40 s: two clock branch
 sessions, four worst-path sessions, the clock summary, the stage-slack and wire-parasitic sessions, the hold-cell
 count with its timing at FF and the cell kinds. Every session exited 0, and the counts equal those of
-``runs/release-1.3.rst`` (3,061 hold cells; 62,470 cells by kind). The rebuild of release 1.3 from an empty build
-folder (``runs/release-1.3.rst``) gave the same databases up to the clock tree stage byte for byte, and a global
-route database with the same DEF and route guides. The tables were computed from the listings by short Python
+``runs/release-1.3.rst`` (3,061 hold cells; 62,470 cells by kind). Release 1.3's sign-off run signoff-11, a rebuild from an empty build folder
+(``runs/release-1.3.rst``), gave the same databases as signoff-10 byte for byte but for the global route database,
+whose DEF and route guides are the same, so these figures hold for both. The tables were computed from the listings by short Python
 reads that group registers by name with bit indices removed; those reads are not kept in the repository.
 
 The failure unit

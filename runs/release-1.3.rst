@@ -11,25 +11,40 @@ other flow script are release 1.2's.
 How it was run
 --------------
 
-Run hold-8 ran the clock tree and global route stages of commit ``c465faf``'s ``flow/cts.tcl`` at 4 threads on
-release 1.2's stitched database. A work tree of commit ``c465faf`` took those two databases into a copy of release
-1.2's build folder (synthesis to stitching, whose inputs are unchanged), with the stage stamps written for the new
-inputs, and ran ``make THREADS=8 gds`` from there: detailed routing 5,908 s (beside a 6-thread global route for
-about 20 minutes), the ECO stage 3,088 s, the final stage and the GDS, 154 minutes in all. The same clock tree stage
-run at 6 threads gave a byte-identical database, and the global route stage at 6 threads a database with the same
-DEF and the same route guides (the binary files differ; the difference was not traced).
+Release 1.3 is signed off by run signoff-11, a rebuild of commit ``d66e8d5`` from nothing: a fresh clone of the
+repository at that commit, whose ``build`` link pointed at an empty folder, an empty ``HOME``, and nothing copied
+in. The commands::
 
-The rest ran in a clone of commit ``67d7bd8`` (later commits change only documents) on that build folder::
+    make THREADS=8 signoff SIGNOFF_ARGS=--record     3 h 59 min 45 s: synthesis to GDS in 3 h 23 min, then the
+                                                     project's checks and signoff run
+    make THREADS=4 -j3 handoff                       27 min 20 s, started beside make signoff once its signoff run
+                                                     had begun, and ended before it
+    signoff run signoff/pavia_efe.toml --release --out build/signoff_release      24 min 38 s, after make signoff
+    make THREADS=4 checks, make THREADS=2 -j4 -k readback, make THREADS=4 hold-cells
+                                                     side by side, beside the --release run
+    make THREADS=2 checks-bad, make THREADS=2 -j4 -k readback-bad, make THREADS=2 picture clock-report,
+    make THREADS=2 cell-kinds                        side by side, after those
 
-    make THREADS=8 signoff SIGNOFF_ARGS=--record         (44 min, every stage up to date)
-    signoff run signoff/pavia_efe.toml --release --out build/signoff_release    (30 min, beside the above)
-    make THREADS=2 -j3 handoff                           (40 min, started 3 min later, beside the above)
-    make THREADS=2 -j4 -k readback, hold-cells, picture, checks-bad, then readback-bad and cell-kinds
-    make cell-kinds and cell-kinds-bad again at commit c3509ad
+Of the stages, detailed routing took 5,889 s (27.9 GB) and the ECO stage 3,202 s (28.0 GB); the GDS was written
+3 h 23 min after the start. ``make handoff`` was started again after ``make signoff`` as the run's script had it,
+and found every view up to date.
 
-The first ``make handoff`` stopped at once on a stamp file that the ``make signoff`` started beside it was writing
-at the same moment; it was started again on its own and passed. Release 1.3 was not rebuilt from an empty build
-folder.
+Every database of the rebuild equals the one that run signoff-10 judged: synthesis to the clock tree stage, the
+detailed route, the ECO stage and the final database byte for byte, the final DEF and netlist byte for byte, the
+final SPEF but for its date line, and the GDS by content (``scripts/release/gds_equal.py``: 133 cells, 725,057
+shapes, 43 layers). Only the global route database differs as a binary file; its DEF and route guides, written by
+a scratch OpenROAD session from each, are equal byte for byte. So every figure below is the same in both runs.
+``make picture`` drew ``runs/release-1.3.png`` byte for byte again, the clock report
+(``build/flow/reports/clock_6_final.txt``) is the same, and ``runs/signoff.csv`` was rewritten unchanged. The
+hand-off views equal those written from signoff-10's database: LEF and netlist byte for byte, the GDS by content,
+and the Liberty models and constraints but for the commit in their header line, the order of a pin's two timing
+groups where it is timed against both clocks (FF models), and the order of two derate lines (constraints).
+
+Run signoff-10, the first sign-off run of this layout, did not rebuild: it ran at commit ``67d7bd8`` on a build
+folder made from release 1.2's (synthesis to stitching), the clock tree and global route databases of run hold-8
+(4 threads, commit ``c465faf``), and a detailed route, ECO stage, final stage and GDS made by ``make THREADS=8
+gds`` at commit ``c465faf`` on that folder; make found every stage up to date. Its verdicts were the same as
+signoff-11's.
 
 Verdicts
 --------
@@ -37,28 +52,28 @@ Verdicts
 ::
 
     make signoff:           SIGNOFF PASS pavia_efe: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
-                            faults, record (run with --record)
+                            faults, record (run with --record); the project's checks inside it passed
     signoff run --release:  SIGNOFF PASS pavia_efe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     make checks:            passed (SLVT 0.19% of 62,470 cells, utilization 53.12%, aspect 2.010, pin sides and
                             order, capture lanes, slices 7,866 registers, reset simulation with 0 unknown control
-                            outputs, scan shift through 8 chains)
-    make checks-bad:        all 15 bad inputs failed (17 min)
+                            outputs, scan shift through 8 chains and 12,313 flops)
+    make checks-bad:        all 15 bad inputs failed (16 min)
     make handoff:           GDS, LEF, netlist, early and late Liberty and SPEF at SS, TT and FF, func.sdc,
                             shift.sdc, views.sdc
     make readback:          62 PASS lines, no FAIL
     make readback-bad:      all 17 bad views, 9 bad Liberty models and 4 bad constraints failed
     make hold-cells:        3,061 hold cells (scan only 268, both 1, functional only 2,792)
     make cell-kinds:        53,716 logic, 8 cloned clock gates, 3,061 hold, 2,124 repair, 2,402 clock, 629 port
-                            buffers, 530 ties, 62,470 in all (after commit c3509ad; at 67d7bd8 it stopped on the
-                            8 clones as unclassified)
+                            buffers, 530 ties, 62,470 in all
 
-``signoff/pending`` is empty. ``runs/signoff.csv`` was rewritten by ``--record`` and is committed as written.
+``signoff/pending`` is empty. ``runs/signoff.csv`` was rewritten by ``--record`` in run signoff-11 and is committed
+as written.
 
 Figures against release 1.2
 ---------------------------
 
 Written by ``scripts/release/compare_figures.py`` from the two sign-off runs' ``report.json`` (signoff-9 and
-signoff-10):
+signoff-11):
 
 ===============================  ===========  ===========  ========
 figure                           release 1.2  release 1.3  change
@@ -108,8 +123,9 @@ and the ECO stage 155 (361). By kind of path, the functional cells in front of S
 (posterior macros 426, variable-to-check macros 109), flop to flop from 2,478 to 1,881: the lanes from 1,158 to
 409, while the failure unit rose from 738 to 1,060 and the sequencer from 21 to 63. 101 cells now stand on paths
 from SRAM outputs into the bias injector (97) and the lanes (4), behind the trapping-set and sign macros, which
-are clocked first; their paths keep a median of 108.0 ps of hold at FF, and why the repair put them there was not
-traced. The failure unit's rise was not traced either.
+are clocked first; their paths keep a median of 108.0 ps of hold at FF. ``runs/analysis-3.rst`` traces both rises:
+the failure unit's copies into the registers of clock gate ``_93001_`` now capture after their launch, and the
+trapping-set macro's clock hangs one buffer below the root, so that its read data bind hold at SS.
 
 Timing models
 -------------
@@ -129,6 +145,4 @@ The clock-to-output extremes are all at ``load_tready``.
 Not run
 -------
 
-* A rebuild of this commit from an empty build folder.
-* ``make analysis`` on the new layout, and the planted ECO cases of run eco-9.
-* The GDS was not compared with any other build of this layout.
+* The planted ECO cases of run eco-9 on this layout.

@@ -52,4 +52,5 @@ hold-7,745d0e6,clock tree and global route on release 1.2's stitched database wi
 hold-8,745d0e6,hold-6 and hold-7 together (2729 functional hold cells at global route),32.6,0.0,5.37,0,-,12944
 hold-9,745d0e6,hold-8 with clock gates over 150 registers cloned in groups of 120 (2692 functional hold cells at the tree stage; stopped),-,-,-,-,-,-
 signoff-10,745d0e6,make signoff at 67d7bd8 on hold-8's clock tree and global route databases (SIGNOFF PASS; 3061 hold cells; functional-only class 2792),58.8,0.0,8.2,0,0,12872.5
-release-1.3,745d0e6,signoff-10 database with --release (SIGNOFF PASS); hand-off views read back with no failure,58.8,0.0,8.2,0,0,12872.5
+signoff-11,745d0e6,make signoff at d66e8d5 in a fresh clone from an empty build folder at 8 threads (SIGNOFF PASS; every database equal to signoff-10's but the global route binary; 3061 hold cells),58.8,0.0,8.2,0,0,12872.5
+release-1.3,745d0e6,signoff-11 database with --release (SIGNOFF PASS); hand-off views from signoff-11 read back with no failure; checks-bad and readback-bad all failed,58.8,0.0,8.2,0,0,12872.5

@@ -20,13 +20,12 @@ Release 1.3 is a new layout of the RTL of commit `745d0e6` (release 1.2's) with 
 the tree is built, and each SRAM clock pin clocked less than 65 ps before the median register is fed one tree level
 higher. Both changes follow from the measurements of release 1.2's database (`runs/analysis-2.rst`) and were judged
 at global route (`runs/hold-6.rst`). The functional-only hold cells fell from 3,596 to 2,792 (46.4% of release
-1.0's, target at most 3,008), and setup at SS rose from +43.3 to +58.8 ps. `make signoff` (run signoff-10) gave
-SIGNOFF PASS with nothing pending, and `signoff run --release` passed (`runs/release-1.3.rst`). It ran in a clone of
-commit `67d7bd8` whose build folder already held the stages up to global routing: the clock tree and global route
-databases are those of run hold-8 (4 threads), and detailed routing, the ECO stage, the final stage and the GDS ran
-at 8 threads with `make gds` at commit `c465faf`; the commits between change only documents. It was not repeated
-from an empty build folder. The timing models, LEF, GDS, netlist, SPEF and constraints were written from this
-database by `make handoff` and read back by `make readback`. Routed figures below are from run signoff-10 unless a
+1.0's, target at most 3,008), and setup at SS rose from +43.3 to +58.8 ps. Its sign-off run is signoff-11: `make
+signoff` in a fresh clone of commit `d66e8d5` with an empty build folder, at the Makefile's 8 threads, with nothing
+copied in, rebuilt every stage from synthesis to GDS, the ECO stage included, and gave SIGNOFF PASS with the
+project's own checks passing and nothing pending; `signoff run --release` passed on that build folder
+(`runs/release-1.3.rst`). The timing models, LEF, GDS, netlist, SPEF and constraints were written from that run's
+database by `make handoff` and read back by `make readback`. Routed figures below are from run signoff-11 unless a
 row names another run; bench figures are from commit `7856582`.
 
 | release | commit | run | what it is |
@@ -37,29 +36,29 @@ row names another run; bench figures are from commit `7856582`.
 | 1.1.1 | `d708abd` | signoff-7 | release 1.1 with the SRAM clock fed one tree level higher; every hold class at most half of release 1.0's |
 | 1.1.2 | `4a05c16` | signoff-8 | release 1.1.1's layout with early and late timing models at each corner and supply pins in them |
 | 1.2 | `db437e0` | signoff-9 | new layout of the RTL mended at `745d0e6` (stop, core reset and COMMAND strobe faults); functional-only hold class missed |
-| 1.3 | `67d7bd8` | signoff-10 | release 1.2's RTL with wide clock gates cloned and SRAM clock pins fed by arrival; every hold class at most half of release 1.0's |
+| 1.3 | `d66e8d5` | signoff-11 | release 1.2's RTL with wide clock gates cloned and SRAM clock pins fed by arrival; every hold class at most half of release 1.0's |
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +58.8 ps SS, +213.0 ps TT, +284.2 ps FF; TNS 0 | signoff-10 |
-| core clock hold | 10 ps uncertainty | +13.2 ps SS, +14.1 ps TT, +8.2 ps FF; shift mode the same | signoff-10 |
-| APB clock | 100 MHz, asynchronous, 300 ps uncertainty | no miss on pclk paths | signoff-10 |
+| core clock setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +58.8 ps SS, +213.0 ps TT, +284.2 ps FF; TNS 0 | signoff-11 |
+| core clock hold | 10 ps uncertainty | +13.2 ps SS, +14.1 ps TT, +8.2 ps FF; shift mode the same | signoff-11 |
+| APB clock | 100 MHz, asynchronous, 300 ps uncertainty | no miss on pclk paths | signoff-11 |
 | layer time | at most 74 cycles | 71 cycles (`bench_layer_cycles`) | bench, workload run |
 | frame time | max(ceil(2048/G), 296 I + 80) | 0 cycles over (`bench_frame_excess_cycles`) | bench, workload run |
-| bit-exact results | records, beats, counters, accumulator equal the model | all 11 bench runs pass on the RTL, the synthesized and the final netlist; the stops run at G = 6 on the RTL | signoff-10 bench, gatesim; `make bench-g6` |
-| SLVT share | at most 32% of cells | 0.19% of 62,470 | `make check-slvt`, signoff-10 |
-| utilization | 54% routed | 53.12% | `make check-outline`, signoff-10 |
-| outline | about 2:1, long edge south; die at most 26,800 um2 | core 221.4 x 110.16 um (2.01), die 25,840 um2 | `make check-outline`, signoff-10 |
-| pins | south streams in hub order, APB, clocks, resets and scan west | pass | `make check-pins`, signoff-10 |
-| bit slices | every scripted lane register in its band | pass, 7,866 registers | `make check-slices`, signoff-10 |
-| routing layers | signals on M1 to M7 | no router, DRC or LVS marker | signoff-10 |
-| static IR drop | 2.5% per rail | VDD 1.43%, VSS 2.03% at 71.5 mW (TT, workload) | signoff-10 |
-| placed cells | about 50,000 (ceiling 100,000) | 62,470 routed with 3,061 hold buffers, 57,931 synthesized, G = 3 (specification, Size) | signoff-10 |
-| hold buffers (target of release 1.1) | at most half of release 1.0's by class, as cells and area | met: functional only 2,792 (46.4%, at most 3,008); scan only 268 (7.9%), both 1 (0.1%), total 3,061 (28.2%) | `make hold-cells`, signoff-10 |
-| clock tree | port skew within 50 ps | port skew 30.2 ps SS; clk skew over the flops 78.5 ps | signoff-10 |
-| clock slew | 60 ps at TT | 50.9 ps | signoff-10 |
-| data slew | 320 ps | 300.8 ps at SS | signoff-10 |
-| TT power | report against release 1.0 | 71.55 mW (clock 6.12, internal 62.80, switching 7.37, leakage 1.38), release 1.0 72.83 mW | signoff-10, signoff-4 |
+| bit-exact results | records, beats, counters, accumulator equal the model | all 11 bench runs pass on the RTL, the synthesized and the final netlist; the stops run at G = 6 on the RTL | signoff-11 bench, gatesim; `make bench-g6` |
+| SLVT share | at most 32% of cells | 0.19% of 62,470 | `make check-slvt`, signoff-11 |
+| utilization | 54% routed | 53.12% | `make check-outline`, signoff-11 |
+| outline | about 2:1, long edge south; die at most 26,800 um2 | core 221.4 x 110.16 um (2.01), die 25,840 um2 | `make check-outline`, signoff-11 |
+| pins | south streams in hub order, APB, clocks, resets and scan west | pass | `make check-pins`, signoff-11 |
+| bit slices | every scripted lane register in its band | pass, 7,866 registers | `make check-slices`, signoff-11 |
+| routing layers | signals on M1 to M7 | no router, DRC or LVS marker | signoff-11 |
+| static IR drop | 2.5% per rail | VDD 1.43%, VSS 2.03% at 71.5 mW (TT, workload) | signoff-11 |
+| placed cells | about 50,000 (ceiling 100,000) | 62,470 routed with 3,061 hold buffers, 57,931 synthesized, G = 3 (specification, Size) | signoff-11 |
+| hold buffers (target of release 1.1) | at most half of release 1.0's by class, as cells and area | met: functional only 2,792 (46.4%, at most 3,008); scan only 268 (7.9%), both 1 (0.1%), total 3,061 (28.2%) | `make hold-cells`, signoff-11 |
+| clock tree | port skew within 50 ps | port skew 30.2 ps SS; clk skew over the flops 78.5 ps | signoff-11 |
+| clock slew | 60 ps at TT | 50.9 ps | signoff-11 |
+| data slew | 320 ps | 300.8 ps at SS | signoff-11 |
+| TT power | report against release 1.0 | 71.55 mW (clock 6.12, internal 62.80, switching 7.37, leakage 1.38), release 1.0 72.83 mW | signoff-11, signoff-4 |
 
 ## What is closed and what is open
 
@@ -78,9 +77,9 @@ Closed:
 - The project's own checks (`make checks`): SLVT share, outline and utilization, pins, slices, the four-state reset
   simulation and the scan shift simulation, each seen to fail on its bad inputs (`make checks-bad`, release 1.3).
 - SIGNOFF PASS from a clean checkout for releases 1.0 (signoff-4), 1.0.1 (signoff-5), 1.1 (signoff-6), 1.1.1
-  (signoff-7) and 1.1.2 (signoff-8), each in a fresh clone, for release 1.2 (signoff-9) in this repository's
-  checkout with no uncommitted file and a build folder that began empty, and for release 1.3 (signoff-10) in a
-  clone whose build folder held the stages up to global routing from run hold-8.
+  (signoff-7), 1.1.2 (signoff-8) and 1.3 (signoff-11), each in a fresh clone with an empty build folder, and for
+  release 1.2 (signoff-9) in this repository's checkout with no uncommitted file and a build folder that began
+  empty.
 - Hand-off views written from the final database (`make handoff`) and read back by tools (`make readback`): the LEF
   in OpenROAD against the routed database, the GDS in KLayout, the netlist's ports against the LEF and Liberty, each
   corner's pair of timing models in OpenSTA against the netlist with its SPEF, and the written constraints in
@@ -144,17 +143,15 @@ Open:
 - The flow's stage sessions still read the constraints before the parasitics, so each port delay's reference
   register is picked on estimated wires and can arrive some ps away from sign-off's. Releases 1.2 and 1.3 kept the
   order, since their changes were limited to the four RTL faults and to the clock tree stage.
-- Release 1.3's `make signoff` ran in a clone of commit `67d7bd8` on a build folder that already held the stages up
-  to global routing, whose clock tree and global route databases came from run hold-8 at 4 threads (the clock tree
-  database is byte for byte the same at 6 threads, and the global route database's DEF and route guides too). A
-  rebuild from an empty build folder at 8 threads has not been run for release 1.2 or 1.3.
 - Two groups of hold cells rose in release 1.3 against release 1.2 and are traced but not mended (`make analysis`,
   `runs/analysis-3.rst`). The failure unit's flop-to-flop cells (738 to 1,060) stand on plain register copies into
   the 288 registers of the clock gate `_93001_`, which the tree now clocks 4 to 17 ps after the registers that load
-  them at FF (means by register group), where release 1.2 clocked them from 8 ps before to 3 ps after. The 101 cells on paths from SRAM outputs stand
-  behind the trapping-set macro, whose clock pin the clock tree stage now hangs one buffer below the root, since
-  its walk of three buffers above the nearest leaf counts the tree builder's delay buffers; its read data then
-  bind hold at SS (+13.8 ps). The margin to the hold-cell target is 216 cells.
+  them at FF (means by register group), where release 1.2 clocked them from 8 ps before to 3 ps after. The 101 cells
+  on paths from SRAM outputs stand behind the trapping-set macro, whose clock pin the clock tree stage now hangs one
+  buffer below the root, since its walk of three buffers above the nearest leaf counts the tree builder's delay
+  buffers; its read data then bind hold at SS (+13.8 ps). The margin to the hold-cell target is 216 cells.
+- CI (`make ci`) took 1,988 s at the landing of commit `d66e8d5` and 36 min 47 s in a local run of `.ci/run` on a fresh clone,
+  over the aim of 20 minutes; its longest part is synthesis and placement in `ci-flow`. Not changed.
 
 ## Testbench
 
@@ -208,14 +205,14 @@ flat, so sign-off's timing of the one level is the flat timing and no separate f
 | `make analysis` / `make hold-cells` | the measurements of `runs/analysis-1.rst` to `runs/analysis-3.rst` on `build/flow`, and the hold-cell count alone |
 | `make cell-kinds` / `make cell-kinds-bad` | the routed cells of the final database by kind (specification, Size), and its bad inputs |
 | `make picture` | the floorplan picture of the final database |
-| `make signoff` | every stage to GDS, the project's own checks, then `signoff run signoff/pavia_efe.toml` (3 h 20 min to GDS and 35 min for the checks and sign-off at 8 threads in release 1.2; in release 1.3, 2 h 34 min from global route to GDS; outside CI) |
+| `make signoff` | every stage to GDS, the project's own checks, then `signoff run signoff/pavia_efe.toml` (from an empty build folder at 8 threads, release 1.3: 3 h 23 min to GDS and 37 min for the checks and sign-off; outside CI) |
 | `make checks` / `make checks-bad` | the project's own checks on the routed database, and their bad inputs |
 | `python3 model/selftest.py` | the model's self-test |
 | `python3 tests/make_cases.py` | rewrites the bench vectors in `tests/cases/` from the model |
 
 `runs/signoff.csv` holds the main figures of the last full run, written by `make signoff SIGNOFF_ARGS=--record`;
 later runs of `make signoff` compare their figures with it. `build/` is expected to be a link to a cache folder. Each stage reruns when the content of its inputs changes.
-Detailed routing and the ECO stage took 98 and 51 minutes at 8 threads in release 1.3 (beside a 6-thread global route for 20 minutes), 101 and 51 in release 1.2, beside testbench builds (40 and 25
+Detailed routing and the ECO stage took 98 and 53 minutes at 8 threads in release 1.3's run signoff-11, 101 and 51 in release 1.2, beside testbench builds (40 and 25
 in release 1.1.2, 47 and 26 in release 1.1.1, 38 and 21
 in release 1.1, 45 to 60 each in release 1.0), at 26 and 27 GB, so two of them should not run side by side on a 48 GB
-machine. A timing-model session of `make handoff` takes about 17 minutes at 4 threads, 13 of them measuring the arcs.
+machine. A timing-model session of `make handoff` takes about 17 minutes at 4 threads, 13 of them measuring the arcs; `make -j3 handoff` took 27 minutes at 4 threads in run signoff-11.
