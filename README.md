@@ -150,8 +150,9 @@ Open:
   on paths from SRAM outputs stand behind the trapping-set macro, whose clock pin the clock tree stage now hangs one
   buffer below the root, since its walk of three buffers above the nearest leaf counts the tree builder's delay
   buffers; its read data then bind hold at SS (+13.8 ps). The margin to the hold-cell target is 216 cells.
-- CI (`make ci`) took 1,988 s at the landing of commit `d66e8d5` and 36 min 47 s in a local run of `.ci/run` on a
-  fresh clone, over the aim of 20 minutes; its longest part is synthesis and placement in `ci-flow`. Not changed.
+- CI (`make ci`) took 1,988 s at the landing of commit `d66e8d5`, and a local run of `.ci/run` on a fresh clone of
+  commit `a06b292` took 28 min 28 s, over the aim of 20 minutes; its longest part is synthesis and placement in
+  `ci-flow`. Not changed.
 
 ## Testbench
 
